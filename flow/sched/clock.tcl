@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# clock.tcl    Clock tree synthesis and post-tree timing repair
+# clock.tcl    Clock tree synthesis; timing repair after the tree is repair.tcl
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -193,6 +193,113 @@ set ::clock_tree_built 1
 sched_read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# ==============================================================================
+# Gated branch balance
+# ==============================================================================
+
+# The builder balances the branches behind the 48 clock gates coarsely: their
+# registers arrive from about 60 ps before the free registers to level with
+# them. Delay buffers in front of a gate's clock pin bring each early branch up
+# to the median arrival of the free registers. One buffer adds about 17 ps at
+# SS, and a branch gets the number nearest its shortfall.
+set balance_buffer BUFx2_ASAP7_75t_SL
+set balance_step   17.0
+
+proc late_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\d+ ss \^max clk \^} [$path tag]]} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $iterator finish
+  }
+  if {$latest eq ""} { error "no SS arrival of clk at [get_full_name $pin]" }
+  return $latest
+}
+
+# Clock gate above a register clock pin, or "free"
+proc pin_gate {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return free }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc branch_arrivals {} {
+  set groups [dict create]
+  foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend groups [pin_gate $iterm] [late_arrival $pin]
+  }
+  return $groups
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+report_worst_slack -max
+set before_balance [branch_arrivals]
+set target [median [dict get $before_balance free]]
+puts [format "median arrival of the free registers: %.1f ps" $target]
+
+set inserted [dict create]
+set balance_index 0
+foreach round {1 2} {
+  set arrivals [branch_arrivals]
+  dict for {gate values} $arrivals {
+    if {$gate eq "free"} continue
+    set shortfall [expr {$target - [mean $values]}]
+    set step $balance_step
+    if {[dict exists $inserted $gate]} {
+      set shift [expr {[mean $values] - [mean [dict get $before_balance $gate]]}]
+      set step [expr {max($balance_step / 2.0, $shift / [dict get $inserted $gate])}]
+    }
+    set count [expr {int(round($shortfall / $step))}]
+    if {$count <= 0} continue
+    set clock_pin [get_pins $gate/CLK]
+    lassign [[[ord::get_db_block] findInst $gate] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbal_$balance_index -net_name clkbal_net_$balance_index
+      [[[$block findInst $gate] findITerm CLK] getNet] setSigType CLOCK
+      incr balance_index
+    }
+    dict incr inserted $gate $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+}
+
+set after_balance [branch_arrivals]
+set balance_table [list [format "%-44s %6s %9s %9s %9s %9s %7s" \
+  branch sinks min_ps max_ps min_after max_after buffers]]
+dict for {gate values} $after_balance {
+  set before [lsort -real [dict get $before_balance $gate]]
+  set after  [lsort -real $values]
+  set count [expr {[dict exists $inserted $gate] ? [dict get $inserted $gate] : 0}]
+  lappend balance_table [format "%-44s %6d %9.1f %9.1f %9.1f %9.1f %7d" $gate [llength $after] \
+    [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end] $count]
+}
+puts [join $balance_table \n]
+puts "balance buffers: $balance_index"
+
 proc scene_slack {scene check} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $check] * 1e12}]
 }
@@ -208,40 +315,17 @@ proc slack_figures {} {
 set before_repair [slack_figures]
 puts "slack before repair: $before_repair"
 
-# ==============================================================================
-# Timing repair
-# ==============================================================================
-
-# Hold is repaired at SS and FF together, with a few picoseconds kept back for
-# the change from estimated to extracted wires.
-set hold_margin 5
-
-# Setup repair is bounded. Unbounded, it ran for 14 minutes on this design
-# with propagated clocks without reaching its first progress report.
-set setup_iterations 300
-
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -max_iterations $setup_iterations
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
 sched_save 6_cts
 
 # ==============================================================================
 # Reports
 # ==============================================================================
 
-estimate_parasitics -placement
 
-set after_repair [slack_figures]
 set report [open $report_dir/cts_func_slack.txt w]
-puts $report [format "%-22s %14s %14s" figure before_repair after_repair]
 foreach name {setup_wns_ss_ps setup_tns_ss_ps setup_worst_ss_ps hold_worst_ss_ps hold_worst_ff_ps hold_tns_ff_ps} \
-        before $before_repair after $after_repair {
-  puts $report [format "%-22s %14.1f %14.1f" $name $before $after]
+        value $before_repair {
+  puts $report [format "%-22s %14.1f" $name $value]
 }
 close $report
 
@@ -259,6 +343,9 @@ puts $report "Clock tree cells by master"
 dict for {master count} $tree_cells {
   puts $report [format "  %-26s %6d" $master $count]
 }
+puts $report ""
+puts $report "Gated branch balance, SS arrivals at register clock pins"
+foreach line $balance_table { puts $report "  $line" }
 puts $report ""
 puts $report "Macro leaf buffers"
 foreach line $macro_table { puts $report "  $line" }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/rules.tcl
 
-sched_load 6_cts
+sched_load 6_repair
 rules_apply_padding
 rules_routing_layers
 set ::clock_tree_built 1
