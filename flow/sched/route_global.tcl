@@ -15,16 +15,17 @@ sched_read_sdc $::env(FUNC_SDC)
 # Capacity
 # ==============================================================================
 
-# The reserved tracks of M6 and M7 are absent from the track grid, so the
-# router already counts three tracks in four there and those layers take the
-# same adjustment as M4 and M5. M2 and M3 carry the pin access of padded cells
-# and are derated further.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.25
+# Overflow gathers over the west macro column, where every wire from the logic
+# to the pins in the first channel crosses the macro on M6, the only horizontal
+# layer above its obstruction. The reserved tracks of M6 and M7 are already
+# absent from the track grid, so M6 keeps its full capacity. M2 and M3 carry
+# the pin access of padded cells and keep a small derate.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.05
 
 # ==============================================================================
 # Routing
