@@ -253,18 +253,30 @@ scan-shift-selftest:
 	done
 
 # ------------------------------------------------------------------------------
-# Clock tree and global routing
+# Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route_global clock-report clock-report-selftest
+.PHONY: cts repair route_global route final clock-report clock-report-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
 	  flow/sched/clock.tcl,$(OPENROAD) flow/sched/clock.tcl)
 
-route_global: cts
-	$(call run_stage,7_route_global.odb,$(BUILD)/6_cts.odb $(FLOW_TCL) $(FUNC_SDC) \
+repair: cts
+	$(call run_stage,6_repair.odb,$(BUILD)/6_cts.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/repair.tcl,$(OPENROAD) flow/sched/repair.tcl)
+
+route_global: repair
+	$(call run_stage,7_route_global.odb,$(BUILD)/6_repair.odb $(FLOW_TCL) $(FUNC_SDC) \
 	  flow/sched/route_global.tcl,$(OPENROAD) flow/sched/route_global.tcl)
+
+route: route_global
+	$(call run_stage,8_route.odb,$(BUILD)/7_route_global.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/route.tcl,$(OPENROAD) flow/sched/route.tcl)
+
+final: route
+	$(call run_stage,9_final.odb,$(BUILD)/8_route.odb $(FLOW_TCL) flow/sched/final.tcl,\
+	  $(OPENROAD) flow/sched/final.tcl)
 
 # Insertion delay and skew of clk, measured on the clock tree database
 clock-report: cts
@@ -283,3 +295,46 @@ clock-report-selftest: cts
 	else \
 	  echo "clock_report did not fail the bad case on skew"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Product rules and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: rule-reports rule-reports-selftest signoff signoff-scripts
+
+RULE_DB ?= $(BUILD)/9_final.odb
+
+# Reserved tracks, clock layers, padding and SLVT share of the final layout
+rule-reports: final
+	RULE_DB=$(RULE_DB) $(OPENROAD) scripts/rule_reports.tcl 2>&1 | tee $(BUILD)/logs/rule_reports.log
+
+rule-reports-selftest: final
+	RULE_SELFTEST_DIR=build/selftest/rules scripts/rule_reports_selftest.sh $(RULE_DB)
+
+# The full sign-off rebuilds every stage whose inputs changed, runs the
+# sign-off command and then the project's own scripts on the final layout.
+# Every part runs even when one before it failed, and the target fails at the
+# end unless the command gave SIGNOFF PASS and every script passed.
+FINAL_SCRIPTS = \
+  scan-shift:SCAN_DB=$(BUILD)/9_final.odb \
+  fourstate: \
+  clock-report:CLOCK_STAGE=9_final@CLOCK_SPEF=$(BUILD)/9_final.spef \
+  rule-reports: \
+  check-floorplan:CHECK_ODB=$(BUILD)/9_final.odb
+
+signoff: final
+	@mkdir -p build/signoff $(BUILD)/logs; \
+	summary=$(BUILD)/reports/signoff_summary.txt; : > $$summary; failed=0; \
+	$(SIGNOFF) --out build/signoff/sched > build/signoff/sched.log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/sched.log | tail -n 1); \
+	echo "signoff         $${verdict:-no verdict}" >> $$summary; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	for entry in $(FINAL_SCRIPTS); do \
+	  target=$${entry%%:*}; settings=$${entry#*:}; \
+	  if env $${settings//@/ } $(MAKE) --no-print-directory $$target > $(BUILD)/logs/signoff_$$target.log 2>&1; then \
+	    printf "%-15s PASS\n" $$target >> $$summary; \
+	  else \
+	    printf "%-15s FAIL, see %s\n" $$target $(BUILD)/logs/signoff_$$target.log >> $$summary; failed=1; \
+	  fi; \
+	done; \
+	cat $$summary; exit $$failed

@@ -9,7 +9,7 @@ patience = 3
 # The layout checks read the final database; -D stage=5_place points them at
 # the placed one while the later stages are not built.
 [vars]
-stage = "6_final"
+stage = "9_final"
 
 [files]
 synth = "build/sched/1_synth.v"

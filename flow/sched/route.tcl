@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------------------
+# route.tcl    Detailed routing of sched
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/rules.tcl
+
+sched_load 7_route_global
+rules_routing_layers
+set ::clock_tree_built 1
+sched_read_sdc $::env(FUNC_SDC)
+
+if {![grt::have_routes]} { error "7_route_global holds no global routes" }
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# The reserved M6 and M7 tracks are absent from the track grid, so the router
+# never draws a wire centred on them.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+sched_save 8_route
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+set violations [detailed_route_num_drvs]
+set report [open $report_dir/route_summary.txt w]
+puts $report [format "%-26s %10d" router_violations $violations]
+close $report
+puts "router violations: $violations"
