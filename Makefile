@@ -256,7 +256,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route final clock-report clock-report-selftest
+.PHONY: cts repair route_global route_repair route final clock-report clock-report-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -270,8 +270,12 @@ route_global: repair
 	$(call run_stage,7_route_global.odb,$(BUILD)/6_repair.odb $(FLOW_TCL) $(FUNC_SDC) \
 	  flow/sched/route_global.tcl,$(OPENROAD) flow/sched/route_global.tcl)
 
-route: route_global
-	$(call run_stage,8_route.odb,$(BUILD)/7_route_global.odb $(FLOW_TCL) $(FUNC_SDC) \
+route_repair: route_global
+	$(call run_stage,7_repair.odb,$(BUILD)/7_route_global.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/route_repair.tcl,$(OPENROAD) flow/sched/route_repair.tcl)
+
+route: route_repair
+	$(call run_stage,8_route.odb,$(BUILD)/7_repair.odb $(FLOW_TCL) $(FUNC_SDC) \
 	  flow/sched/route.tcl,$(OPENROAD) flow/sched/route.tcl)
 
 final: route

@@ -13,4 +13,8 @@ P1     8809e04     placement  +1.5      0         --      --        --   86,448 
 P2     13158b5     placement  -16.8     -856.9    --      --        --   82,655     28,739.4 (54.92%)
 C1     13158b5     tree, no   -74.9     -27,101   -74.9   --        --   --         --
                    repair
+C2     13158b5     tree and   +7.3      0         +4.9    --        --   --         --
+                   repair
+R1     13158b5     global     -398.6    -261,958  -85.7   0         --   --         --
+                   route
 =====  ==========  =========  ========  ========  ======  ========  ===  =========  =====================

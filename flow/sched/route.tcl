@@ -5,12 +5,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/rules.tcl
 
-sched_load 7_route_global
+sched_load 7_repair
 rules_routing_layers
 set ::clock_tree_built 1
 sched_read_sdc $::env(FUNC_SDC)
 
-if {![grt::have_routes]} { error "7_route_global holds no global routes" }
+if {![grt::have_routes]} { error "7_repair holds no global routes" }
 
 # ==============================================================================
 # Routing

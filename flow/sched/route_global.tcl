@@ -32,10 +32,12 @@ set_global_routing_layer_adjustment M7 0.05
 # ==============================================================================
 
 # Congestion is allowed through so that the overflow is reported. The stage
-# fails at the end when any remains.
+# fails at the end when any remains. Without resistance-aware layer assignment
+# the long nets and clock leaves went to M2 to M4, and setup on the routes
+# read -399 ps against -18 ps with it.
 set congestion_file $report_dir/route_global_congestion.rpt
 utl::teeStringBegin
-global_route -congestion_report_file $congestion_file -allow_congestion -verbose
+global_route -congestion_report_file $congestion_file -allow_congestion -resistance_aware -verbose
 set route_log [utl::teeStringEnd]
 
 sched_save 7_route_global
@@ -90,10 +92,12 @@ close $report
 # net is a leaf net when it reaches a register, clock gate or macro clock pin,
 # as the router decides it.
 set tech [ord::get_db_tech]
+set tech_layers [$tech getLayers]
 set layer_names {}
-for {set level 1} {[set layer [$tech findRoutingLayer $level]] ne "NULL"} {incr level} {
-  lappend layer_names [$layer getName]
+foreach layer $tech_layers {
+  if {[$layer getRoutingLevel] > 0} { lappend layer_names [$layer getName] }
 }
+if {[llength $layer_names] == 0} { error "no routing layers in the technology" }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -108,15 +112,20 @@ foreach net [$block getNets] {
     if {$pin ne "" && [get_property $pin is_register_clock]} { set class leaf ; break }
   }
   dict incr net_counts $class
-  set level 1
-  foreach length [grt::route_layer_lengths $net] {
-    set name [lindex $layer_names [expr {$level - 1}]]
+  # The router lists one entry for each technology layer, cut layers
+  # included, in the order of the technology.
+  set layer_lengths [grt::route_layer_lengths $net]
+  if {[llength $layer_lengths] != [llength $tech_layers]} {
+    error "[$net getName]: [llength $layer_lengths] layer lengths for [llength $tech_layers] layers"
+  }
+  foreach layer $tech_layers length $layer_lengths {
+    if {[$layer getRoutingLevel] == 0} continue
+    set name [$layer getName]
     dict set lengths $class $name [expr {[dict exists $lengths $class $name]
       ? [dict get $lengths $class $name] + $length : $length}]
     if {$class eq "above" && $length > 0 && $name ni {M5 M6 M7}} {
       lappend low_nets [format "%-48s %-4s %8.1f" [$net getName] $name [expr {double($length) / $dbu}]]
     }
-    incr level
   }
 }
 
