@@ -14,25 +14,26 @@ gating and the product manufacturability rules.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are in place, and the
-clock tree has been built in trials. The design is **not signed off**:
-routing, GDS and the full sign-off run have not been run yet. Figures below name their run; the run
-records are in `runs/`.
+The RTL, the testbench and the flow through global routing are in place. The
+design is **not signed off**: detailed routing, GDS and the full sign-off run
+in both modes have not completed yet. Figures below name their run; the run
+records are in `runs/`. Timing is func mode at SS unless named.
 
 | Target (specification)                          | Measured                                      | Run, commit            |
 |-------------------------------------------------|-----------------------------------------------|------------------------|
 | Sends per 1000 cycles, two or more ready (1000) | 1000                                          | bench workload, 4571555 |
 | Sends per 1000 cycles, one context (500)        | 1000                                          | bench workload, 4571555 |
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
-| Core clock 850 MHz, setup at SS with OCV        | WNS -16.8 ps, TNS -857 ps at placement (estimated wires; 5% of the period allowed there) | P2, 0a14c2c |
+| Core clock 850 MHz, setup at SS with OCV        | WNS -17.7 ps, TNS -145 ps on global routes before repair on the routes; a trial of that repair ended at +6.8 ps | R1, 275d7f8 |
+| Hold at SS and FF, 8 ps uncertainty             | +0.2 ps (SS), -5.9 ps (FF) on global routes before repair; +13.4 / +5.0 ps after it in the trial | R1, 275d7f8 |
 | Scan shift 100 MHz                              | worst slack +4,503 ps at placement            | P2, 0a14c2c            |
 | Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um, 51.89%                    | P2, 0a14c2c            |
 | SLVT at most 28% of cells                       | 0.26% (215 cells) after placement repair      | P2, 0a14c2c            |
 | About 48,000 cells                              | 82,185 synthesized (see sizing below)         | P2, 0a14c2c            |
-| Insertion delay 350 ps, skew 80 ps at SS        | 345.5 ps latest, 60.8 ps skew (tree trial on the P1 placement, estimated wires, before repair) | C1, 32f3956 |
-| Hold at SS and FF, 8 ps uncertainty             | -74.9 ps (SS), -54.9 ps (FF) after the tree, before repair; repair not finished | C1, open |
+| Insertion delay 350 ps, skew 80 ps at SS        | latest register 358.9 ps, spread 36.6 ps (stage branch table, estimated wires, before repair) | C2, 29891f7 |
+| Global routing without overflow                 | 0 (usage 35.2%)                               | R1, 275d7f8            |
 | Static IR drop 3% per rail                      | not run                                       | open                   |
-| Rule reports (tracks, clock layers, padding)    | not run                                       | open                   |
+| Rule reports (tracks, clock layers, padding)    | not run on a routed layout                    | open                   |
 
 ## Closed and open
 
@@ -45,33 +46,44 @@ floorplan, power grid, the rule script, placement with func WNS within 5% of
 the period at SS, and the early constraint check (`signoff run --early`
 passes sdc, constrained, exceptions and the tap rule on the placed
 database). signoff's crossings and structure checks pass on the placed
-database of run P2 (`-D stage=5_place`). The project's own scan shift
-simulation flushes every bit through all 16 chains of the placed netlist
-(8,243 flops), and its four-state simulation shows no unknown control output
-after reset; each of these checks fails on its bad case in `tests/cases/`.
+database of run P2 (`-D stage=5_place`), and its gate-level simulation
+(gatesim, 24 of 24) passes on the synthesized and placed netlists. The
+project's own scan shift simulation flushes every bit through all 16 chains
+of the placed netlist (8,243 flops), and its four-state simulation shows no
+unknown control output after reset; each of these checks fails on its bad
+case in `tests/cases/`. The clock tree stage balances the gated branches
+(run C2), timing repair after the tree closes setup and hold on estimated
+wires, and global routing ends without overflow (run R1). The rule reports
+(`scripts/rule_reports.tcl`: reserved tracks, clock layers, padding, SLVT
+share) fail each of their bad cases; they have run on the placed database
+only.
 
 Open:
 
-- Func setup at placement misses by 16.8 ps in the arbiter's level-1 loop
-  (run P2, 29 levels against a budget of 19); the clock tree and routing
-  stages have to recover it, or the loop is restructured.
-- The clock tree stage builds the tree (run C1), but setup and hold repair
-  after it did not finish in the time given, so routing, GDS, hand-off views
-  and the full sign-off run have not been run, and IR drop, DRC, LVS and the
-  three rule reports have no figures yet. The placement repair leaves
-  buffers on clock nets, which the clock stage now removes before the tree
-  is built; the placement stage should not add them.
+- Detailed routing, fill, GDS, extraction and the full `signoff run` in both
+  modes have not run, so DRC, LVS, antenna, IR drop, power and signed timing
+  have no figures, and `make signoff` has not run to its end. The stages and
+  the target are in the Makefile (`route_repair`, `route`, `final`,
+  `signoff`).
+- Clock insertion delay: the latest register arrives at 358.9 ps at SS on
+  estimated wires, over the 350 ps bound. The free branches alone reach
+  354.7 ps, so the tree itself has to get shallower.
+- `scan_en` is one unbuffered net of 8,292 pins, because case analysis holds
+  it in func mode and repair leaves it alone. signoff's electrical check is
+  expected to fail on it until the repair stage builds a buffer tree for it.
+- The clock layer report will count the landing wires of `clk_cfg`, whose
+  pin lies on M4 on the west edge, as misses: a port is not a clock cell pin
+  in the pin-access reading.
+- The placement stage puts repair buffers on clock nets, which the clock
+  stage removes before building the tree.
 - A second mutant draw (`--seed 2`) catches 25 of 30, one short of the bar;
   its survivors change no output under resets of the minimum length (see the
   verification document).
 - The twelve bench runs take about 33 to 38 s of simulation together, close
   to the 40 s that signoff allows for them.
-- CI time: a full run of `.ci/run` in a fresh clone with an empty HOME took
-  86 minutes (commit de5f218, 8 threads), 59 of them in timing-driven global
-  placement of 83,000 cells, so the landing checks run well past their
-  20-minute aim. A placement without timing-driven iterations took 4 minutes
-  but left -886 ps after repair_design, so the time has to come out of the
-  repair inside those iterations.
+- CI time: a full run of `.ci/run` took 84 minutes at the last landing, 59 of
+  them in timing-driven global placement of 83,000 cells, well past the
+  20-minute aim.
 
 ### Sizing
 
@@ -98,7 +110,10 @@ also needs Rumur (Debian package `rumur`).
 | `make bench`            | signoff's lock, design and bench checks                           |
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
-| `make cts`, `make route_global`, `make clock-report` | clock tree, global routing, insertion delay and skew at each corner (not yet complete on the full design) |
+| `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
+| `make route`, `make final` | detailed routing; fill, final database, GDS and SPEF            |
+| `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
+| `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
 | `make formal`           | rendezvous state proof                                            |
 | `make scan-shift`       | scan shift simulation of the placed netlist, every chain          |
 | `make fourstate`        | four-state reset simulation of the RTL in Icarus                  |
