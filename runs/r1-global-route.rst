@@ -56,9 +56,56 @@ Resistance-aware layer assignment removed most of the loss, so the stage
 routes with it, and the timing repair on the routes (``route_repair.tcl``)
 follows with incremental rerouting, as after the tree.
 
-4 Not run
+4 Repair on the routes
+======================
+
+The stages were then rebuilt through make at commit 275d7f8 (``make
+route_repair THREADS=8``; the tree and repair stages were kept, their inputs
+unchanged). Global routing with resistance-aware layers ended with no
+overflow (usage 35.2%, M7 at 9.2%) in 28 minutes. The repair on the routes
+took 14 minutes and wrote ``route_repair_slack.txt``:
+
+======================  ============  ==========  ==========  ==========
+Figure (ps)             Global route  Design      Setup       Hold
+                                      rules       repair      repair
+======================  ============  ==========  ==========  ==========
+Setup WNS at SS         -17.7         -17.7       0.0         0.0
+Setup TNS at SS         -144.6        -143.5      0.0         0.0
+Setup worst at SS       -17.7         -17.7       +7.0        +7.0
+Hold worst at SS        +0.2          +0.2        +0.2        +13.4
+Hold worst at FF        -5.9          -6.3        -6.3        +5.0
+Hold TNS at FF          -79.9         -84.5       -84.5       0
+======================  ============  ==========  ==========  ==========
+
+Design-rule repair buffered 87 nets for slew (143 buffers), setup repair
+inserted 20 buffers and removed 4, and hold repair inserted 173 buffers.
+
+The clock report (``scripts/clock_report.tcl`` with ``CLOCK_STAGE=7_repair``,
+wires estimated from placement, every register and macro clock pin) read:
+
+======  =======  ======  ========  ========  =========  =========
+Corner  Arrival  Pins    Min (ps)  Max (ps)  Mean (ps)  Skew (ps)
+======  =======  ======  ========  ========  =========  =========
+SS      late     8,166   322.5     358.9     338.7      36.4
+SS      early    8,166   278.1     310.8     293.2      32.7
+FF      late     8,166   209.1     248.3     226.6      39.2
+FF      early    8,166   181.7     217.0     197.4      35.3
+======  =======  ======  ========  ========  =========  =========
+
+.. code-block:: text
+
+   PASS  clock_pins       8158 registers and 8 macros read
+   FAIL  insertion        358.9 ps at ss, bound 350.0 ps
+   PASS  skew             36.4 ps at ss, bound 80.0 ps
+
+The rule reports on the same database (no wires yet) gave padding PASS
+(23,662 instances of 50 masters, no misses) and SLVT 1,533 of 86,031 cells
+(1.78%). Their wire figures fail there, as they must without routes.
+
+5 Not run
 =========
 
 Detailed routing did not start on the first route, whose timing was far from
-met. Congestion pictures were not drawn, since the GUI needs a display; the
+met. The clock report on extracted parasitics waits for the routed design.
+Congestion pictures were not drawn, since the GUI needs a display; the
 overflow places come from the router's congestion report.
