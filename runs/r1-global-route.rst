@@ -106,6 +106,9 @@ The rule reports on the same database (no wires yet) gave padding PASS
 =========
 
 Detailed routing did not start on the first route, whose timing was far from
-met. The clock report on extracted parasitics waits for the routed design.
+met. The clock report on extracted parasitics waits for the routed design. The
+incremental reroutes after each repair allow congestion and print no
+overflow, so the overflow after the repair is not known; detailed routing
+shows what is left.
 Congestion pictures were not drawn, since the GUI needs a display; the
 overflow places come from the router's congestion report.

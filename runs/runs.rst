@@ -17,7 +17,7 @@ C2     13158b5     tree and   +7.3      0         +4.9    --        --   --     
                    repair
 R1     13158b5     global     -398.6    -261,958  -85.7   0         --   --         --
                    route
-R1     13158b5     global     +7.0      0         +5.0    0         --   86,031     --
+R1     13158b5     global     +7.0      0         +5.0    --        --   86,031     --
                    route,
                    repaired
 =====  ==========  =========  ========  ========  ======  ========  ===  =========  =====================
