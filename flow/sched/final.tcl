@@ -13,21 +13,18 @@ set block [ord::get_db_block]
 
 # Fillers carry only the M1 rails, so they go in after routing. Decap cells are
 # left out because their M1 can come too close to the router's wires.
+# The filler's implant must match its neighbours, so each flavour in use has
+# its own.
 set fill_masters {}
-foreach name {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
-  lappend fill_masters $name
+dict for {vt tag} $vt_tags {
+  lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# ==============================================================================
-# Antennas
-# ==============================================================================
-
-# The kit's technology LEF has no antenna rules, so the check has nothing to
-# judge. It runs to show that.
-check_antennas -report_file $report_dir/final_antenna.txt
+# The kit's technology LEF has no antenna rules, so there is nothing to
+# repair. signoff's antenna check reads the same rules.
 
 # ==============================================================================
 # Outputs

@@ -16,11 +16,10 @@ if {![grt::have_routes]} { error "7_repair holds no global routes" }
 # Routing
 # ==============================================================================
 
-# The reserved M6 and M7 tracks are absent from the track grid, so the router
-# never draws a wire centred on them.
+# The layer range is the one set above for signal and clock nets. The reserved
+# M6 and M7 tracks are absent from the track grid, so the router never draws a
+# wire centred on them.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
