@@ -256,7 +256,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route_repair route final clock-report clock-report-selftest
+.PHONY: cts repair route_global route_repair route final final-image clock-report clock-report-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -281,6 +281,10 @@ route: route_repair
 final: route
 	$(call run_stage,9_final.odb,$(BUILD)/8_route.odb $(FLOW_TCL) flow/sched/final.tcl,\
 	  $(OPENROAD) flow/sched/final.tcl)
+
+# Picture of the final layout, supply wiring left out
+final-image: final
+	IMAGE_STAGE=9_final $(OPENROAD) flow/sched/image.tcl
 
 # Insertion delay and skew of clk, measured on the clock tree database
 clock-report: cts

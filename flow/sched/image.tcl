@@ -1,14 +1,16 @@
 # ------------------------------------------------------------------------------
-# image.tcl    Picture of the placed sched
+# image.tcl    Picture of a sched database
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 
 # The GUI writes no image without a display, so KLayout draws the DEF with the
 # platform's layer properties.
-read_db $build_dir/5_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "5_place"}]
+set image_name [expr {$stage eq "5_place" ? "place.png" : "$stage.png"}]
+read_db $build_dir/$stage.odb
 file mkdir $build_dir/kit
-set def_file $build_dir/kit/5_place.def
+set def_file $build_dir/kit/$stage.def
 write_def $def_file
 
 # Supply wiring is left out of the picture so that the cells show.
@@ -26,7 +28,7 @@ dict for {vt tag} $vt_tags {
 }
 lappend lef_files $platform_dir/lef/fakeram_256x64.lef
 
-set script_file $build_dir/kit/place_image.py
+set script_file $build_dir/kit/image.py
 set script [open $script_file w]
 puts $script {
 import pya
@@ -47,5 +49,5 @@ close $script
 
 exec klayout -zz -rd def_file=$def_file -rd lef_files=[join $lef_files] \
   -rd layer_props=$platform_dir/KLayout/asap7.lyp \
-  -rd image_file=$report_dir/place.png -r $script_file
-puts "saved $report_dir/place.png"
+  -rd image_file=$report_dir/$image_name -r $script_file
+puts "saved $report_dir/$image_name"
