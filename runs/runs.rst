@@ -6,18 +6,21 @@ Each run that decided something is listed below, with its record beside this
 file. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
-=====  ==========  =========  ========  ========  ======  ========  ===  =========  =====================
-Run    RTL         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Core area (um2)
-=====  ==========  =========  ========  ========  ======  ========  ===  =========  =====================
-P1     8809e04     placement  +1.5      0         --      --        --   86,448     29,871.5 (54.66%)
-P2     13158b5     placement  -16.8     -856.9    --      --        --   82,655     28,739.4 (54.92%)
-C1     13158b5     tree, no   -74.9     -27,101   -74.9   --        --   --         --
+=====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
+Run    RTL         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC     Cells      Core area (um2)
+=====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
+P1     8809e04     placement  +1.5      0         --      --        --      86,448     29,871.5 (54.66%)
+P2     13158b5     placement  -16.8     -856.9    --      --        --      82,655     28,739.4 (54.92%)
+C1     13158b5     tree, no   -74.9     -27,101   -74.9   --        --      --         --
                    repair
-C2     13158b5     tree and   +7.3      0         +4.9    --        --   --         --
+C2     13158b5     tree and   +7.3      0         +4.9    --        --      --         --
                    repair
-R1     13158b5     global     -398.6    -261,958  -85.7   0         --   --         --
+R1     13158b5     global     -398.6    -261,958  -85.7   0         --      --         --
                    route
-R1     13158b5     global     +7.0      0         +5.0    --        --   86,031     --
+R1     13158b5     global     +7.0      0         +5.0    --        --      86,031     --
                    route,
                    repaired
-=====  ==========  =========  ========  ========  ======  ========  ===  =========  =====================
+R2     13158b5     detailed   --        --        --      --        66,370  --         --
+                   route,
+                   stopped
+=====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

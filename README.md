@@ -14,9 +14,10 @@ gating and the product manufacturability rules.
 
 ## Status
 
-The RTL, the testbench and the flow through global routing are in place. The
-design is **not signed off**: detailed routing, GDS and the full sign-off run
-in both modes have not completed yet. Figures below name their run; the run
+The RTL, the testbench and the flow through global routing are in place, and
+timing is met on the global routes. The design is **not signed off**: the
+first detailed routing left 66,370 router violations after its first pass and
+was stopped, so GDS and the full sign-off run in both modes have not run. Figures below name their run; the run
 records are in `runs/`. Timing is func mode at SS unless named.
 
 | Target (specification)                          | Measured                                      | Run, commit            |
@@ -24,16 +25,17 @@ records are in `runs/`. Timing is func mode at SS unless named.
 | Sends per 1000 cycles, two or more ready (1000) | 1000                                          | bench workload, 4571555 |
 | Sends per 1000 cycles, one context (500)        | 1000                                          | bench workload, 4571555 |
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
-| Core clock 850 MHz, setup at SS with OCV        | WNS -17.7 ps, TNS -145 ps on global routes before repair on the routes; a trial of that repair ended at +6.8 ps | R1, 275d7f8 |
-| Hold at SS and FF, 8 ps uncertainty             | +0.2 ps (SS), -5.9 ps (FF) on global routes before repair; +13.4 / +5.0 ps after it in the trial | R1, 275d7f8 |
+| Core clock 850 MHz, setup at SS with OCV        | worst slack +7.0 ps on global-route parasitics after repair on the routes (no extraction yet) | R1, 275d7f8 |
+| Hold at SS and FF, 8 ps uncertainty             | +13.4 ps (SS), +5.0 ps (FF) on global-route parasitics | R1, 275d7f8 |
 | Scan shift 100 MHz                              | worst slack +4,503 ps at placement            | P2, 0a14c2c            |
 | Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um, 51.89%                    | P2, 0a14c2c            |
-| SLVT at most 28% of cells                       | 0.26% (215 cells) after placement repair      | P2, 0a14c2c            |
+| SLVT at most 28% of cells                       | 1.78% (1,533 of 86,031 cells), rule report    | R1, 275d7f8            |
 | About 48,000 cells                              | 82,185 synthesized (see sizing below)         | P2, 0a14c2c            |
-| Insertion delay 350 ps, skew 80 ps at SS        | latest register 358.9 ps, spread 36.6 ps (stage branch table, estimated wires, before repair) | C2, 29891f7 |
+| Insertion delay 350 ps, skew 80 ps at SS        | 358.9 ps (miss), skew 36.4 ps at SS; 248.3 / 39.2 ps at FF (clock report, estimated wires) | R1, 275d7f8 |
 | Global routing without overflow                 | 0 (usage 35.2%)                               | R1, 275d7f8            |
+| Detailed routing without violations             | 66,370 after the first pass, stopped          | R2, 265a188            |
 | Static IR drop 3% per rail                      | not run                                       | open                   |
-| Rule reports (tracks, clock layers, padding)    | not run on a routed layout                    | open                   |
+| Rule reports (tracks, clock layers, padding)    | padding 0 misses on 23,662 instances; wire rules not run on a routed layout | R1, 275d7f8 |
 
 ## Closed and open
 
@@ -60,13 +62,22 @@ only.
 
 Open:
 
-- Detailed routing, fill, GDS, extraction and the full `signoff run` in both
-  modes have not run, so DRC, LVS, antenna, IR drop, power and signed timing
-  have no figures, and `make signoff` has not run to its end. The stages and
-  the target are in the Makefile (`route_repair`, `route`, `final`,
-  `signoff`).
+- Detailed routing left 66,370 violations after its first pass (58 minutes
+  at 8 threads), more than half of them on M2, and was stopped in its second
+  (run R2). The global-route derates on M2 and M3 had been lowered to clear
+  the overflow over the west macro column, and M2 then ran at 51% of its
+  capacity. The cure belongs in the floorplan, so that the wires into the
+  first macro channel do not all cross the west column on M6, with the old
+  derates restored.
+- Fill, GDS, extraction and the full `signoff run` in both modes have not
+  run on a routed database, so DRC, LVS, antenna, IR drop, power and signed
+  timing have no figures, and `make signoff` has not run to its end. The
+  fill and GDS steps ran on a copy of an unrouted database (424,210 fillers;
+  the SRAM an empty black box in the GDS). The stages and the target are in
+  the Makefile (`route_repair`, `route`, `final`, `signoff`).
 - Clock insertion delay: the latest register arrives at 358.9 ps at SS on
-  estimated wires, over the 350 ps bound. The free branches alone reach
+  estimated wires, over the 350 ps bound (`scripts/clock_report.tcl` fails
+  it). The free branches alone reach
   354.7 ps, so the tree itself has to get shallower.
 - `scan_en` is one unbuffered net of 8,292 pins, because case analysis holds
   it in func mode and repair leaves it alone. signoff's electrical check is
