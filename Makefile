@@ -21,7 +21,7 @@ export SYNTH_OUT_DIR   = $(BUILD)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_TCL = flow/lib.tcl flow/rules.tcl flow/sched/setup.tcl
 
-.PHONY: all synth floorplan pdn place_global place report \
+.PHONY: all synth floorplan pdn place_global place report eco \
         check-floorplan check-floorplan-selftest place-global-selftest clean-sched
 
 all: report
@@ -278,6 +278,12 @@ route_repair: route_global
 route: route_repair
 	$(call run_stage,8_route.odb,$(BUILD)/7_repair.odb $(FLOW_TCL) $(FUNC_SDC) \
 	  flow/sched/route.tcl,$(OPENROAD) flow/sched/route.tcl)
+
+# Repair on the routed layout with extracted parasitics, and routing of the
+# nets that it touched. The final stage does not read it yet.
+eco: route
+	$(call run_stage,8_eco.odb,$(BUILD)/8_route.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/route_layers.tcl flow/sched/eco.tcl,$(OPENROAD) flow/sched/eco.tcl)
 
 final: route
 	$(call run_stage,9_final.odb,$(BUILD)/8_route.odb $(FLOW_TCL) flow/sched/final.tcl,\

@@ -189,6 +189,54 @@ proc spread_pins {patterns edge low high} {
 set clearance [expr {$macro_halo + 2.0}]
 spread_pins $pins_west  west  $core_lly $core_ury
 spread_pins $pins_north north $core_llx $core_urx
+
+# The clock port goes into the gap between two north pins nearest the middle
+# of the core. spread_pins leaves at least two tracks between pins, so the
+# midpoint of a gap is at least one track from either neighbour.
+set north_x {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] == round($die_height * $dbu)} { lappend north_x [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+  }
+}
+set north_x [lsort -integer $north_x]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set clock_x ""
+for {set index 1} {$index < [llength $north_x]} {incr index} {
+  set gap_x [expr {([lindex $north_x [expr {$index - 1}]] + [lindex $north_x $index]) / 2}]
+  if {$clock_x eq "" || abs($gap_x - $core_middle) < abs($clock_x - $core_middle)} { set clock_x $gap_x }
+}
+if {$clock_x eq ""} { error "no gap between north pins for the clock port" }
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_step [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set clock_x [expr {$m5_origin + round(double($clock_x - $m5_origin) / $m5_step) * $m5_step}]
+place_pin -pin_name $clock_port -layer $pin_layer_vertical \
+  -location [list [expr {double($clock_x) / $dbu}] [expr {$die_height - 0.05}]] \
+  -pin_size {0.024 0.1} -force_to_die_boundary -placed_status
+puts [format "clock port %s at x %.3f um on the north edge" $clock_port [expr {double($clock_x) / $dbu}]]
+
+# The register clock's port stays on the west edge but on the lowest
+# horizontal layer of the clock range, on a free track near its place in the
+# west order, so that its landing wires lie on the clock layers too. On M4
+# the clock layer rule counted them as misses (run R3).
+set clock_cfg_bterm [$block findBTerm $clock_cfg_port]
+set clock_cfg_box [[lindex [$clock_cfg_bterm getBPins] 0] getBBox]
+set clock_cfg_y [expr {([$clock_cfg_box yMin] + [$clock_cfg_box yMax]) / 2}]
+set clock_cfg_layer [[ord::get_db_tech] findLayer $clock_cfg_pin_layer]
+set track_y [[$block findTrackGrid $clock_cfg_layer] getGridY]
+set nearest ""
+foreach y $track_y {
+  if {$nearest eq "" || abs($y - $clock_cfg_y) < abs($nearest - $clock_cfg_y)} { set nearest $y }
+}
+set pin_width [expr {double([$clock_cfg_layer getWidth]) / $dbu}]
+place_pin -pin_name $clock_cfg_port -layer $clock_cfg_pin_layer \
+  -location [list 0.05 [expr {double($nearest) / $dbu}]] \
+  -pin_size [list 0.1 $pin_width] -force_to_die_boundary -placed_status
+puts [format "clock port %s at y %.3f um on the west edge, %s" $clock_cfg_port \
+  [expr {double($nearest) / $dbu}] $clock_cfg_pin_layer]
 spread_pins $pins_east  east  [expr {$array_ury + $clearance}] $core_ury
 spread_pins $pins_south south $core_llx [expr {$array_llx - $clearance}]
 

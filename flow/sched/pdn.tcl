@@ -40,7 +40,12 @@ set m5_space  [expr {$band_step - $m5_width}]
 set m5_centre [rules_free_centre M7 [expr {$core_llx + 0.3}]]
 set m5_offset [expr {$m5_centre - $core_llx}]
 
-set m8_pitch  [expr {42 * $band_step}]
+# The M5 to M8 stacks are one cut wide (11.8 + 8.2 + 8.2 ohm), and they carry
+# most of the static drop: at one stack in every 5.4 x 10.8 um the stacks
+# beside an SRAM took 0.66 mA each, about 18 mV of the 21 mV worst drop (run
+# R3). M8 carries no signals, so its straps come twice as often, which
+# doubles the stacks.
+set m8_pitch  [expr {21 * $band_step}]
 set m8_space  [expr {4 * $band_step - $m8_width}]
 set m8_centre [rules_free_centre M6 [expr {$core_lly + 2.0}]]
 set m8_offset [expr {$m8_centre - $core_lly}]

@@ -44,8 +44,13 @@ puts "slack on global routes: $before"
 # ==============================================================================
 
 # Long nets that the router puts on M2 to M4 break the slew limits, which
-# accounts for about 140 ps of the setup loss on global routes.
-repair_design
+# accounts for about 140 ps of the setup loss on global routes. The detailed
+# routes of run R3 raised the slew at 191 pins past the 320 ps limit (worst
+# 435 ps) where global routes had left none, so the limits are repaired here
+# with a margin of 15% for slew and 10% for capacitance.
+set slew_margin 15
+set cap_margin  10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 reroute
 set after_design [slack_figures]
 
@@ -53,9 +58,13 @@ set after_design [slack_figures]
 # Setup and hold
 # ==============================================================================
 
-# As after the tree, setup is repaired without the common-path credit.
+# As after the tree, setup is repaired without the common-path credit. The
+# margin covers part of the step from global-route to extracted parasitics:
+# run R3 went from +7.2 ps here to -53.2 ps at sign-off, with most of the
+# worst paths through the crowded area that detailed routing left dirty.
+set setup_margin 20
 sta::set_crpr_enabled 0
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 sta::set_crpr_enabled 1
 reroute
 set after_setup [slack_figures]

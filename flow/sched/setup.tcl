@@ -20,9 +20,14 @@ set channel_rows  14.0
 set tap_distance  25
 
 # Ports by edge. Scan ports go on the south edge west of the macro array.
+# The clock port sits alone in the middle of the north edge, above the middle
+# of the registers, so that the tree starts near its centre.
 set pins_west  {desc_valid desc_ctx* desc_data* desc_ready clk_cfg rst_cfg_n cfg_*}
 set pins_east  {work_valid work_data* work_ready}
-set pins_north {clk rst_n credit_* rdv_*}
+set pins_north {rst_n credit_* rdv_*}
+set clock_port clk
+set clock_cfg_port clk_cfg
+set clock_cfg_pin_layer M6
 set pins_south {scan_en test_mode scan_in* scan_out*}
 
 set pin_layer_horizontal M4
@@ -37,6 +42,14 @@ set supply_pin_layer M9
 # ------------------------------------------------------------------------------
 # Placement and routing
 # ------------------------------------------------------------------------------
+
+# Partial placement blockage over the crowded area north-west of the macro
+# array: extent from the array's north-west corner (um) and the share of the
+# sites that the global placer may fill there (%)
+set crowded_west    55.0
+set crowded_east    15.0
+set crowded_south   10.0
+set crowded_density 65.0
 
 set signal_layers     M2-M7
 set clock_layers      M5-M7

@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------------------
+# eco.tcl    Repair on the routed layout with extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The last slew, capacitance, setup and hold misses are judged on the routed
+# wires and mended in place: extraction as in the final stage, repair with the
+# extracted parasitics read at both corners, legalization of the new and
+# resized cells alone, and routing of the nets that they touch. The other
+# wires stay as they are.
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/rules.tcl
+
+sched_load 8_route
+rules_apply_padding
+rules_routing_layers
+source [file join [file dirname [info script]] route_layers.tcl]
+
+set ::clock_tree_built 1
+sched_read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+if {![grt::have_routes]} { error "8_route holds no global routes" }
+
+# ==============================================================================
+# Extracted parasitics
+# ==============================================================================
+
+proc read_extraction {} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/8_eco_extracted.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_eco_extracted.spef
+  }
+}
+
+proc scene_slack {scene check} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $check] * 1e12}]
+}
+proc scene_tns {scene check} {
+  return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $check] * 1e12}]
+}
+proc limit_misses {} {
+  set log [sched_capture {report_check_types -max_slew -max_capacitance -violators}]
+  return [llength [regexp -all -inline -line {VIOLATED} $log]]
+}
+proc eco_figures {} {
+  return [list [scene_slack ss max] [scene_tns ss max] [scene_slack ss min] \
+               [scene_slack ff min] [scene_tns ff min] [limit_misses]]
+}
+
+read_extraction
+set before [eco_figures]
+puts "figures on extracted parasitics before the repair: $before"
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+# The state of every cell before the repair, to find what it changed
+set cell_state [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+set eco_slew_margin  5
+set eco_cap_margin   5
+set eco_setup_margin 5
+set eco_hold_margin  3
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+sta::set_crpr_enabled 0
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+sta::set_crpr_enabled 1
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Only new and resized cells are legalized; the rest are locked in place.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cell_state $name]
+      || [lindex [dict get $cell_state $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $cell_state $name] && [dict get $cell_state $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set dirty [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "cells changed by the repair: [dict size $changed]; nets to route again: [dict size $dirty] ($rerouted with wires)"
+
+global_route -end_incremental -allow_congestion -resistance_aware
+
+if {[info exists ::env(ECO_SKIP_ROUTE)]} {
+  puts "detailed routing left out (ECO_SKIP_ROUTE)"
+  exit 0
+}
+
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 4 \
+  -verbose 1
+
+sched_save 8_eco
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+read_extraction
+set after [eco_figures]
+set report [open $report_dir/eco_summary.txt w]
+puts $report [format "%-22s %12s %12s" figure before after]
+foreach name {setup_worst_ss_ps setup_tns_ss_ps hold_worst_ss_ps hold_worst_ff_ps hold_tns_ff_ps limit_misses} \
+        a $before b $after {
+  puts $report [format "%-22s %12.1f %12.1f" $name $a $b]
+}
+puts $report [format "%-22s %12d" cells_changed [dict size $changed]]
+puts $report [format "%-22s %12d" nets_rerouted [dict size $dirty]]
+puts $report [format "%-22s %12d" router_violations [detailed_route_num_drvs]]
+close $report
+file delete $build_dir/8_eco_extracted.spef
