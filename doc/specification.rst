@@ -325,7 +325,7 @@ edges are listed below.
 Edge   Ports                                                  Signal pins
 =====  =====================================================  ===========
 West   desc_*, cfg_*, clk_cfg, rst_cfg_n                              159
-North  credit_*, rdv_*, clk, rst_n                                     29
+North  credit_*, rdv_*, clk (middle), rst_n                            29
 East   work_*                                                          82
 South  scan_en, test_mode, scan_in, scan_out (west of array)           34
 =====  =====================================================  ===========
@@ -333,6 +333,22 @@ South  scan_en, test_mode, scan_in, scan_out (west of array)           34
 The 82 east pins must fit in the 42 um of edge north of the array, about
 0.5 um apart. The longest read path runs about 150 um from the pins of the
 westmost pair to the output queue.
+
+The clk pin sits alone in the gap between two north pins nearest the middle
+of the core, above the middle of the registers, so that the tree starts near
+its centre; in the north-west corner it cost about 40 ps of insertion delay.
+clk_cfg keeps its place in the west order but lies on M6, the lowest
+horizontal layer of the clock range, on a free track, so that its landing
+wires are on the clock layers. The other west pins are on M4 and the north
+and south pins on M5.
+
+The area north-west of the array carries the wires from the west logic to the
+macro channels, the east pins and the event pins. It crowds at the same cell
+density as the rest of the core, so global placement sees a soft partial
+blockage there (from 55 um west to 15 um east of the array's north-west
+corner, and from 10 um below the array's top to the core's top) that lets it
+fill 65% of the sites. The legalizer and the later stages ignore it, and it
+is removed once global placement ends.
 
 7 Clock tree
 ============
@@ -354,7 +370,10 @@ in the south-west and has no insertion target.
 The grid has followpin rails on M1 and M2, vertical straps on M5, and meshes
 on M8 and M9. The M5 straps also run over the macros to reach their M4
 supply pins. Via stacks from M5 to M8 keep off the reserved tracks of M6 and
-M7. The supply pins are the M9 straps.
+M7, so they are one cut wide. Such a stack has about 28 ohm, and the stacks
+carry most of the drop, so the M8 straps stand 5.38 um apart, as the M5
+straps do, and each rail has one stack in every 5.38 x 5.38 um. The supply
+pins are the M9 straps.
 
 Static IR drop must stay at or under 3% of the supply on each rail. Each
 SRAM is taken as 3 mW (24 mW for the eight), and the power of the logic

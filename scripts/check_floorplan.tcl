@@ -206,6 +206,8 @@ check pin_sides {
         if {[string match $pattern $name]} { set expected $side }
       }
     }
+    # The clock port is placed on its own, in the middle of the north edge.
+    if {$name eq $clock_port} { set expected north }
     set box [$bterm getBBox]
     set side [pin_side $box]
     incr count
