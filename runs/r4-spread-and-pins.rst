@@ -1,0 +1,170 @@
+==================================================
+Run R4: clock port, spread placement, denser grid
+==================================================
+
+1 Setup
+=======
+
+Run R4 rebuilt every stage from the floorplan onward at commit 5d0d6a9 (RTL
+13158b5, synthesis kept), with ``make cts THREADS=8`` and
+``make route_repair THREADS=8``. It carries the changes that runs R3 and C3
+called for:
+
+- the clk port alone in the gap between two north pins nearest the middle
+  of the core (x = 106.524 um), in place of the north-west corner;
+- the clk_cfg port on M6 (y = 74.512 um on the west edge) in place of M4, so
+  that its landing wires lie on the clock layers;
+- M8 straps every 5.38 um in place of 10.75 um, which doubles the one-cut
+  M5 to M8 via stacks;
+- a soft partial blockage over the crowded area north-west of the macro
+  array (55.81 to 125.81 um in x, 77.17 to 139.86 um in y) that lets global
+  placement fill 65% of its sites, removed after global placement;
+- a buffer on every port that shared its net with logic;
+- slew, capacitance and setup margins (15%, 10%, 20 ps) in the repair on the
+  global routes, and six router passes in place of three.
+
+Timing is func mode at SS unless named.
+
+2 Placement
+===========
+
+Global placement took 49 minutes (2,964 s). The cell area per 20 um tile of
+the global placement, against run R3 after its repair stage (its global
+placement database was not kept), with x to the right and y upward:
+
+.. code-block:: text
+
+   R4, global placement (cell area in % of each 20 um tile)
+    y\\x    0    20    40    60    80   100   120   140   160   180   200
+   120    41    48    44    31    29    30    43    49    49    47    27
+   100    45    51    47    32    31    31    45    50    51    50    28
+    80    46    50    46    31    31    25    37    30    29    41    16
+    60    42    47    46    45    45    21    26     4     1    32     0
+
+   R3, after the repair stage
+   120    22    48    51    48    47    48    50    52    44    22    14
+   100    37    54    52    50    49    49    51    52    52    51    28
+    80    46    52    51    49    49    39    42    31    29    45    16
+    60    46    47    46    48    47    23    27     5     1    33     0
+
+The blocked area holds about 30% against about 48% before; the cells went
+to its edges and to the north-east. A non-timing-driven trial with a 30%
+blockage had left about 14% there and cost 13% of wire length, so 65% was
+taken. After detailed placement and repair the worst slack was -8.9 ps
+(TNS -421 ps), against -16.8 ps in run P2.
+
+3 Clock tree
+============
+
+The clock stage (301 s) kept its script. The project's clock report on the
+tree database, with estimated wires:
+
+.. code-block:: text
+
+   corner arrival   pins     min_ps     max_ps    mean_ps    skew_ps
+   ss     late     8166      277.4      338.9      304.0       61.5
+   ss     early    8166      238.9      291.1      262.2       52.3
+   ff     late     8166      177.3      238.0      197.9       60.7
+
+Against run C2 (358.9 ps, skew 36.4 ps) the latest arrival is 20 ps
+earlier, but the spread is wider: the free registers arrive at 288.5 to
+320.0 ps and the latest gated branch at 338.9 ps, because the branch balance
+adds delay to early gated branches only. Both bounds hold.
+
+4 Repair after the tree
+=======================
+
+The repair stage (2,065 s) built the scan enable tree (370, 23, 4 and 1
+buffers) and put 269 port buffers on the ports whose nets also fed logic:
+most inputs, which are registered at their pins, and 69 outputs, among them
+three scan_out bits and 66 work_data bits.
+
+======================  ============  ============  ============
+Figure (ps)             Before        After setup   After hold
+======================  ============  ============  ============
+Setup worst at SS       -61.6         +0.3          0.0
+Setup TNS at SS         -29,844       0             0
+Hold worst at SS        -51.3         -51.3         +12.3
+Hold worst at FF        -58.4         -58.4         +4.6
+======================  ============  ============  ============
+
+5 Power grid
+============
+
+The sign-off command's drop analysis needs routed nets for its power figure,
+so the new grid was judged by the drop script that signoff wrote for run R3,
+run on the repaired database of this run with the instance powers of run R3
+matched by instance name (the SRAMs at 5.42 mW each, as signoff takes
+them). 13,410 of the 87,362 instances of this run, mostly repair buffers
+with new names, found no power there; the logic took 9.8 of the 53.2 mW in
+run R3, so the logic's share is low by up to about 2 mW, while the macros,
+at whose pins the worst drop lies, carry their full power. This is an
+experiment, not the sign-off figure:
+
+=====  ===================  ===================
+Rail   R3 grid (signoff)    R4 grid (same powers)
+=====  ===================  ===================
+VDD    3.06%                1.66%
+VSS    3.00%                1.64%
+=====  ===================  ===================
+
+In run R3 the M5 to M8 stacks beside the SRAMs each carried about 0.66 mA,
+and at 28 ohm a stack that is 18 mV of the 21 mV worst drop.
+
+6 Global routing
+================
+
+Global routing (same derates as run R3) ended with no overflow, but only after
+40 extra iterations of overflow removal, and the stage took 67 minutes
+(4,038 s) against 24 in run R3. Demand rose by 7.7%:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              668170        375457           56.19%             0 /  0 /  0
+   M3              928896        484977           52.21%             0 /  0 /  0
+   M4              802362        339539           42.32%             0 /  0 /  0
+   M5              846869        178373           21.06%             0 /  0 /  0
+   M6              612360        246158           40.20%             0 /  0 /  0
+   M7              519537         43524            8.38%             0 /  0 /  0
+   Total          4378194       1668028           38.10%             0 /  0 /  0
+
+A wire-demand estimate from net bounding boxes (half-perimeter of each net
+spread evenly over the 20 um tiles that its box covers, in um of wire per
+um2, x100) shows where the wire went. The peak tile fell by 9% (5,881 to
+5,346), the blocked area by 6 to 10%, but most other tiles rose: the west
+column by 30 to 80% (the input port buffers at the edge), the south row
+(scan ports) and the area north of the macros towards the east pins by 15
+to 55%, where cells pushed out of the blocked area went:
+
+.. code-block:: text
+
+   R3 (repaired database)
+    y\x    0    20    40    60    80   100   120   140   160   180   200
+   120  1070  2597  3629  4715  5437  5401  4025  3016  1708   628   310
+   100  1667  3191  4089  5122  5881  5509  4323  3401  2521  1616   573
+    80  2202  3554  4436  5654  5682  4736  4345  2969  2266  1994   515
+    60  2251  3397  3961  4638  4277  2976  3086  1581  1153  1887   141
+    40  1827  2697  3208  4008  3328  2090  2243  1289  1041  2168   103
+    20  1367  1699  2261  2708  2105  1171  1513  1143   978  1891    63
+     0   424   722  1107  1215  1171   558   532   461   370   584     0
+
+   R4 (repaired database)
+   120  1927  3183  4151  4396  5114  5322  4751  3660  2681  1678   559
+   100  2341  3593  4422  4803  5346  5324  5082  4086  2909  2180   729
+    80  2593  3713  4518  5296  4994  4188  4359  3319  2340  2484   560
+    60  2642  3420  3651  4086  3876  2719  3194  1858  1295  2103   167
+    40  2046  2897  3618  4208  3943  2411  2684  1745  1314  2239   141
+    20  1718  2257  2439  2938  2307  1472  1760  1096   951  1854    79
+     0  1056  1305  1384  1482  1311   772  1022   769   660  1309    25
+
+Timing on the global routes before their repair:
+
+======================  ============  ============
+Figure (ps)             R3            R4
+======================  ============  ============
+Setup worst at SS       -12.8         -10.6
+Setup TNS at SS         -111.3        -279.1
+Hold worst at SS        +0.2          +6.1
+Hold worst at FF        -6.0          -10.0
+======================  ============  ============
