@@ -168,3 +168,25 @@ Setup TNS at SS         -111.3        -279.1
 Hold worst at SS        +0.2          +6.1
 Hold worst at FF        -6.0          -10.0
 ======================  ============  ============
+
+7 Repair on the global routes
+=============================
+
+The repair on the routes (1,071 s) now keeps margins: 15% on slew and 10% on
+capacitance in repair_design (172 buffers in 102 nets, 9 cells resized), and
+20 ps in setup repair (742 endpoints under the margin; 630 cells resized, 527
+of them to a faster threshold flavour, 94 buffers, 2 clones, 49 pin swaps).
+
+======================  ============  ==========  ==========  ==========
+Figure (ps)             Global route  Design      Setup       Hold
+                                      rules       repair      repair
+======================  ============  ==========  ==========  ==========
+Setup worst at SS       -10.6         -10.6       +22.0       +22.0
+Setup TNS at SS         -279.1        -250.0      0.0         0.0
+Hold worst at SS        +6.1          +6.1        +6.1        +18.0
+Hold worst at FF        -10.0         -10.0       -10.0       +5.0
+Hold TNS at FF          -94.0         -103.1      -103.1      0.0
+======================  ============  ==========  ==========  ==========
+
+Setup now stands 22 ps above the limit on global-route parasitics, against
++7.2 ps in run R3, which lost 60 ps between this point and sign-off.

@@ -30,4 +30,13 @@ R3     13158b5     global     -12.8     -111.3    -6.0    0         --      --  
 R3     13158b5     signed     -53.2     -2,657    +2.4    --        32,965  86,402     28,739.4 (56.79%)
                    off,
                    routed
+E1     13158b5     ECO trial  -53.2     -2,657    -0.1    --        --      --         --
+                   on R3,
+                   extracted
+R4     13158b5     placement  -8.9      -421.5    --      --        --      --         --
+R4     13158b5     global     -10.6     -279.1    -10.0   0         --      --         --
+                   route
+R4     13158b5     global     +22.0     0         +5.0    --        --      --         --
+                   route,
+                   repaired
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
