@@ -53,6 +53,13 @@ blockage had left about 14% there and cost 13% of wire length, so 65% was
 taken. After detailed placement and repair the worst slack was -8.9 ps
 (TNS -421 ps), against -16.8 ps in run P2.
 
+.. figure:: img/placed-r4.png
+   :width: 100%
+
+   Run R4 after the repair on the global routes (cells, M5 straps and pins;
+   no detailed wires yet). The lighter area north-west of the macro array is
+   the one under the partial blockage.
+
 3 Clock tree
 ============
 
@@ -190,3 +197,72 @@ Hold TNS at FF          -94.0         -103.1      -103.1      0.0
 
 Setup now stands 22 ps above the limit on global-route parasitics, against
 +7.2 ps in run R3, which lost 60 ps between this point and sign-off.
+
+8 Detailed routing
+==================
+
+``make route THREADS=12`` started at 01:16 with the cap of six passes. It was
+stopped by hand after its second pass (91 minutes in), because the remaining
+passes and the sign-off run would not have ended within the working session;
+no routed database was written.
+
+=====  ============  =========  ==================
+Pass   Violations    Time       Run R3, same pass
+=====  ============  =========  ==================
+0      60,094        38 min     64,596 (39 min)
+1      25,088        53 min     34,493 (52 min)
+=====  ============  =========  ==================
+
+Peak memory was 33.0 GB. After the first pass, 18,465 of the violations were
+M2 end-of-line keep-out; after the second pass, by type and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    527      0    306      0     85      0     55      0
+   EOL                  0   1674      0    513      0    495      0     60      0     43      0      1
+   Metal Spacing       79    668      0   1991      0    835      0     73      0    833      0     28
+   Recheck              1    183      0    134      0     20      0      2      0      2      0      0
+   Short                0   2440    148    903     18   1396      9     83      3    195      3      4
+   eolKeepOut           0   6384      0   1684      0   2700      0    294      0    213      0      3
+
+The markers of the second pass (23,810 in the report) by 20 um tile, against
+the same pass of run R3 (28,572):
+
+.. code-block:: text
+
+   R4, after pass 1
+    y\x    0    20    40    60    80   100   120   140   160   180   200
+   120    45   158   414   567  1356  1998  1528   281    80    28    10
+   100    54   205   471   606   952  1637  1953   640    91    47    11
+    80    70   125   711   983   850  1653   893   686   118    85     6
+    60    81   155   292   318   247   108   117     6     1    26     0
+    40    65   215   239   884   342   207   119    13     9    46     0
+    20    67    81    71   191   113    53    45     8     6    35     0
+     0    44    58    58    48    62    17    18     3     3    27     0
+
+   R3, after pass 1
+   120    37   112   287  1362  2658  2885   708   156    36    12    14
+   100    38   119   401  1546  2252  2379   565   166    71    34     3
+    80    81   105   498  2603  2956  2540   448   171    88    56     9
+    60    97   119   257   490   440    92    42     1     3    21     0
+    40    65    70   103   335   136   136    64    10    11    82     0
+    20    42    41    70   118    61    19    19     0     6    48     0
+     0     5    40    27    24    47    24    10     0     0     1     0
+
+9 What the run decided
+======================
+
+- The partial blockage took 27% of the violations off the second pass, and
+  the blocked tiles fell by 30 to 60%, but the crowding moved east with the
+  cells: the worst tiles now lie at x = 100 to 140 um, y = 80 to 140 um,
+  over the mouth of the first macro channel and the blockage's east edge.
+  The cause is the wiring through that corner (the macro channel, the east
+  ports and the event ports), not cell density, and M2 end-of-line keep-out
+  leads everywhere. The next run should give global routing less M2 there
+  (a higher M2 derate in that region, or across the core with the overflow
+  that then shows read and removed) rather than spread cells further.
+- The denser M8 grid is expected to clear the IR miss (1.66% in the trial).
+- The repair on the routes now leaves 22 ps of setup margin; whether that
+  covers the step to extracted parasitics can only be judged on a routed
+  layout, and the ECO stage is the means for what remains.

@@ -15,14 +15,26 @@ gating and the product manufacturability rules.
 ## Status
 
 The RTL is frozen (commit 13158b5, see the specification's section on the
-freeze). The flow runs from synthesis to a routed database, fill, GDS and
-extraction, and `make signoff` has run on that layout in both modes (run R3). Of the
+freeze). The flow has run from synthesis to a routed database, fill, GDS and
+extraction (run R3). The design is **not signed off**.
+
+The sign-off figures in the table come from run R3 (flow at commit 0d1d956):
+`make signoff` ran on that layout in both modes, SIGNOFF FAIL, with detailed
+routing stopped after three passes at 32,965 router violations. Of the
 project's own scripts in it, scan shift, four-state, clock report and
 floorplan check pass, and the rule reports fail on clock layers.
-The design is **not signed off**: detailed routing stopped after three
-passes with 32,965 router violations, most of them in one area north-west of
-the macro array, and the other misses of the sign-off run are listed below
-and in `signoff/pending`. Figures name their run; the run records are in
+
+The flow has changed since (commit 5d0d6a9, run R4): the clk port in the
+middle of the north edge, clk_cfg on M6, M8 straps twice as dense, a partial
+placement blockage north-west of the macros, port buffers, margins in the
+repair on the global routes, six router passes, and an ECO stage that is not
+yet part of `make final`. Run R4 went through global routing (no overflow)
+and its repair (setup +22.0 ps, hold +5.0 ps at FF on global-route
+parasitics); its detailed routing left 60,094 violations after the first
+pass, about as many as run R3 (64,596), and 25,088 after the second (R3:
+34,493); it was stopped there for time, so no routed database and no
+sign-off run exist on this flow yet. The misses are listed below and
+in `signoff/pending`. Figures name their run; the run records are in
 `runs/`. Timing is func mode at SS unless named.
 
 | Target (specification)                          | Measured                                      | Run, commit            |
@@ -35,13 +47,15 @@ and in `signoff/pending`. Figures name their run; the run records are in
 | Scan shift 100 MHz                              | setup +4,465 ps at SS, hold as above, signoff slack check | R3, 0d1d956 |
 | SLVT at most 28% of cells                       | 1.82% (1,572 of 86,402 cells), rule report on the final layout | R3, 0d1d956 |
 | Insertion delay 350 ps, skew 80 ps at SS        | 334.0 ps, skew 34.0 ps at SS; 221.6 / 30.5 ps at FF (clock report on extracted parasitics) | R3, 0d1d956 |
-| Static IR drop 3% per rail                      | 3.06% VDD, 3.00% VSS at the lower SRAMs (miss), power 53.2 mW | R3, 0d1d956 |
+| Insertion delay and skew, new clock port        | 338.9 ps, skew 61.5 ps at SS on estimated wires of the tree database (clock report) | R4, 5d0d6a9 |
+| Static IR drop 3% per rail                      | 3.06% VDD, 3.00% VSS at the lower SRAMs (miss), power 53.2 mW, signoff | R3, 0d1d956 |
+| Static IR drop, new grid (trial, not sign-off)  | 1.66% VDD, 1.64% VSS with run R3's instance powers | R4, 5d0d6a9 |
 | Sign-off (`make signoff`)                       | SIGNOFF FAIL: 22 checks pass; routing, DRC, LVS, slack, electrical and IR fail | R3, 0d1d956 |
 | Rule reports (tracks, clock layers, padding)    | reserved tracks 0 misses, padding 0 misses on 23,662 instances; clock layers 31 segments (27.6 um) off M5 to M7 (miss) | R3, 0d1d956 |
 | Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um, 51.89%                    | P2, 0a14c2c            |
 | About 48,000 cells                              | 82,185 synthesized (see sizing below)         | P2, 0a14c2c            |
-| Global routing without overflow                 | 0 (usage 35.4%)                               | R3, 5063333            |
-| Detailed routing without violations             | 32,965 after three passes (capped)            | R3, 0d1d956            |
+| Global routing without overflow                 | 0 (usage 35.4%); 0 (usage 38.1%, 40 extra iterations) | R3, 5063333; R4, 5d0d6a9 |
+| Detailed routing without violations             | 32,965 after three passes (capped); 25,088 after two passes, stopped | R3, 0d1d956; R4, 5d0d6a9 |
 
 ## Closed and open
 
@@ -63,36 +77,51 @@ floorplan check) each fail their bad case in `tests/cases/`.
 
 Open:
 
-- Detailed routing stops after three passes (a cap in the route stage, so
-  that fill, GDS and sign-off fit in one session) and leaves 32,965 router
-  violations (run R3). Most of them lie in one area, x = 60 to 120 um and
-  y = 80 to 140 um, north-west of the macro array, where cells and wires
-  crowd; the sign-off DRC and LVS misses sit there too. The next placement
-  has to spread that area, and the global-route congestion there has to be
-  read before routing again. Trials that raised the M2 and M3 derates did
-  not end their overflow removal.
-- Setup misses by 53.2 ps at SS on extracted parasitics (259 of 17,134
-  endpoints, 2.66 ns in all), against +7.2 ps on global-route parasitics
-  before detailed routing. Hold passes at every corner.
-- signoff's electrical check fails: 191 pins over the 320 ps slew limit at
-  SS (30 at TT and FF, worst 435 ps on a placement buffer), one pin over its
-  capacitance limit at FF (23.48 fF for 23.04), and nine ports that meet
-  logic with no buffer between (`desc_valid`, `rst_cfg_n` and seven
-  `scan_out` bits). Ports under case analysis need `insert_buffer`, as
-  `buffer_ports` skips them.
-- signoff's LVS trace finds 743 shorts and its DRC 13 rules broken (M4
-  spacing and bends, V4 and V5 spacing, among others), all from the router
-  violations; the counts are in `signoff/pending`.
-- The clock layer rule report finds 31 segments (27.6 um in all) on M2 to
-  M4 of clock nets above the leaf level, beyond the 1.0 um pin-access
-  reading (run R3). The other rule reports pass on the final layout.
-- Clock insertion delay passes on the routed layout (334.0 ps at SS, skew
-  34.0 ps), but by 16 ps only. Trials (run C3) show that the clk pin, in the
-  north-west corner, costs about 82 ps before the tree starts, and moving it
-  above the tree's centre gave 289.8 ps on estimated wires.
-- The clock layer report will count the landing wires of `clk_cfg`, whose
-  pin lies on M4 on the west edge, as misses: a port is not a clock cell pin
-  in the pin-access reading.
+- Detailed routing is not clean. Run R3 stopped after three passes with
+  32,965 router violations, most of them in one area north-west of the macro
+  array (x = 60 to 120 um, y = 80 to 140 um); the sign-off DRC and LVS misses
+  sit there too. Run R4 lowered the cell density there to about 30% with a
+  partial placement blockage, but global-route demand rose by 7.7% over the
+  rest of the core, overflow removal took 40 extra iterations (67 minutes),
+  and the first router pass still left 60,094 violations (R3: 64,596),
+  18,465 of them M2 end-of-line keep-out. After the second pass it had
+  25,088 (R3: 34,493), and the worst tiles had moved east with the cells, to
+  x = 100 to 140 um over the mouth of the first macro channel. The run was
+  stopped there for time, without a routed database. The next run should
+  give global routing less M2 in that corner rather than spread cells
+  further.
+- Setup misses by 53.2 ps at SS on extracted parasitics in run R3 (259 of
+  17,134 endpoints), against +7.2 ps on global-route parasitics. The repair
+  on the routes now keeps a 20 ps margin (+22.0 ps in run R4), and the ECO
+  stage (`make eco`) repairs on extracted parasitics: on run R3 its
+  extraction reproduced signoff's figures and its repair reached +5.0 ps by
+  the resizer's estimate (run E1), but its routing part has not run, and
+  `make final` does not read it yet.
+- signoff's electrical check failed in run R3: 191 pins over the 320 ps slew
+  limit at SS (worst 435 ps), one pin over its capacitance limit at FF, and
+  nine ports that met logic with no buffer. The flow now buffers every port
+  whose net feeds logic (269 buffers in run R4) and repairs slew and
+  capacitance on the global routes with 15% and 10% margins; signoff has not
+  judged a layout of this flow yet.
+- signoff's LVS trace found 743 shorts and its DRC 13 rules broken in run
+  R3, all from the router violations; the counts are in `signoff/pending`.
+- Static IR drop missed in run R3 (3.06% VDD, 3.00% VSS), almost all of it in
+  the one-cut M5 to M8 via stacks beside the SRAMs. With M8 straps twice as
+  dense, a drop analysis of the R4 database with R3's instance powers read
+  1.66% and 1.64% (run R4); signoff's own figure needs a routed layout.
+  signoff takes each SRAM at its Liberty power plus the 3 mW of the locked
+  `macro_mw` (5.42 mW), while the specification takes each SRAM as 3 mW; the
+  figure is therefore conservative.
+- The clock layer rule report found 31 segments (27.6 um in all) on M2 to M4
+  of clock nets above the leaf level in run R3: nine at the `clk_cfg` port,
+  whose pin is now on M6, and 22 short router detours between clock cells
+  standing side by side, which the flow does nothing against yet.
+- Clock: with the clk port in the middle of the north edge the latest
+  arrival fell by 20 ps on estimated wires (338.9 ps, run R4), but the skew
+  rose to 61.5 ps, because the branch balance only delays early gated
+  branches while the free registers now arrive earlier (288.5 to 320.0 ps).
+  The tree changes of run C3 (no builder delay buffers, trunk buffers,
+  sized clock gates) are not in the flow.
 - The placement stage puts repair buffers on clock nets, which the clock
   stage removes before building the tree.
 - A second mutant draw (`--seed 2`) catches 25 of 30, one short of the bar;
@@ -100,9 +129,9 @@ Open:
   verification document).
 - The twelve bench runs take about 33 to 38 s of simulation together, close
   to the 40 s that signoff allows for them.
-- CI time: a full run of `.ci/run` took 68 minutes at the last landing, most
-  of it in timing-driven global placement of 83,000 cells, well past the
-  20-minute aim.
+- CI time: a full run of `.ci/run` took 68 to 89 minutes at the last
+  landings, most of it in timing-driven global placement of 83,000 cells,
+  well past the 20-minute aim.
 
 ### Sizing
 
@@ -131,6 +160,7 @@ also needs Rumur (Debian package `rumur`).
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
 | `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
 | `make route`, `make final` | detailed routing; fill, final database, GDS and SPEF            |
+| `make eco`              | repair on the routed layout with extracted parasitics, and routing of the touched nets (not yet read by `make final`) |
 | `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
 | `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
 | `make formal`           | rendezvous state proof                                            |
