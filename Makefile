@@ -261,11 +261,11 @@ scan-shift-selftest:
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/clock.tcl,$(OPENROAD) flow/sched/clock.tcl)
+	  flow/sched/clock_cells.tcl flow/sched/clock.tcl,$(OPENROAD) flow/sched/clock.tcl)
 
 repair: cts
 	$(call run_stage,6_repair.odb,$(BUILD)/6_cts.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/repair.tcl,$(OPENROAD) flow/sched/repair.tcl)
+	  flow/sched/ports.tcl flow/sched/repair.tcl,$(OPENROAD) flow/sched/repair.tcl)
 
 route_global: repair
 	$(call run_stage,7_route_global.odb,$(BUILD)/6_repair.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -287,7 +287,7 @@ route: route_repair
 # nets that it touched, under the same kind of time bound
 eco: route
 	$(call run_stage,8_eco.odb,$(BUILD)/8_route.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/route_layers.tcl flow/sched/eco.tcl,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/eco.tcl)
+	  flow/sched/route_layers.tcl flow/sched/ports.tcl flow/sched/clock_cells.tcl flow/sched/eco.tcl,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/eco.tcl)
 
 final: eco
 	$(call run_stage,9_final.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) flow/sched/final.tcl,\

@@ -300,6 +300,25 @@ dict for {gate values} $after_balance {
 puts [join $balance_table \n]
 puts "balance buffers: $balance_index"
 
+# ==============================================================================
+# Clock cells clear of the M5 straps
+# ==============================================================================
+
+# Every pin of a clock cell on a net above the leaf level stands clear of the
+# M5 strap pairs, so that the router can reach it from M5 straight down
+# (clock_cells.tcl). The moved cells are held in place while the cells under
+# them make room.
+source [file join [file dirname [info script]] clock_cells.tcl]
+set clock_moved [sched_move_clock_cells]
+lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
+foreach inst $clock_held { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $clock_held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+estimate_parasitics -placement
+puts "clock cells moved clear of the M5 straps: [llength $clock_moved], held [llength $clock_held],\
+  still beside a strap: [dict size [sched_clock_cells_at_straps]]"
+
 proc scene_slack {scene check} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $check] * 1e12}]
 }

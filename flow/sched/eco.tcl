@@ -26,12 +26,22 @@ if {![grt::have_routes]} { error "8_route holds no global routes" }
 # Extracted parasitics
 # ==============================================================================
 
+# Extraction takes about half an hour here. ECO_SPEF_SS and ECO_SPEF_FF may
+# name SPEF files already extracted from this same routed layout (the
+# sign-off command's, for one) to be read in its place before the repair.
 proc read_extraction {} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/8_eco_extracted.spef
   foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/8_eco_extracted.spef
+  }
+}
+proc read_given_spef {} {
+  foreach corner {ss ff} {
+    set file $::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $file]} { error "no SPEF $file" }
+    read_spef -corner $corner $file
   }
 }
 
@@ -50,7 +60,11 @@ proc eco_figures {} {
                [scene_slack ff min] [scene_tns ff min] [limit_misses]]
 }
 
-read_extraction
+if {[info exists ::env(ECO_SPEF_SS)] && [info exists ::env(ECO_SPEF_FF)]} {
+  read_given_spef
+} else {
+  read_extraction
+}
 set before [eco_figures]
 puts "figures on extracted parasitics before the repair: $before"
 
@@ -66,15 +80,30 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock cells clear of the M5 straps (clock_cells.tcl). The clock stage keeps
+# them so; on a layout from before that rule they move here, by whole sites.
+source [file join [file dirname [info script]] clock_cells.tcl]
+set clock_moved [sched_move_clock_cells]
+puts "clock cells moved clear of the M5 straps: [llength $clock_moved]"
+
+# Small margins: the parasitics here are the extracted ones, and only the
+# rerouted nets change after the repair. The run R5 sign-off read hold at FF
+# 4.8 ps short on paths that the global routes had left 5 ps over, so hold
+# keeps the same 5 ps here.
 set eco_slew_margin  5
 set eco_cap_margin   5
-set eco_setup_margin 5
-set eco_hold_margin  3
+set eco_setup_margin 10
+set eco_hold_margin  5
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Setup repair may take a port buffer out as a move, and a port whose net
+# joined one gate to the port never had one.
+source [file join [file dirname [info script]] ports.tcl]
+puts "port buffers inserted: [sched_port_buffers BUFx4_ASAP7_75t_L eco_port_buffer]"
 
 # Only new and resized cells are legalized; the rest are locked in place.
 set changed [dict create]
@@ -85,6 +114,15 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
+# Cells that a moved clock cell now stands on make room for it; a moved clock
+# cell that cannot stay is legalized with the repaired cells.
+lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
+foreach name $clock_under { dict set changed $name 1 }
+foreach inst $clock_moved {
+  if {$inst ni $clock_held} { dict set changed [$inst getName] 1 }
+}
+puts "clock cells held: [llength $clock_held]; cells under them: [llength $clock_under]"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $changed [$inst getName]]} continue
@@ -95,6 +133,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "clock cells still beside a strap after legalization: [dict size [sched_clock_cells_at_straps]]"
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
@@ -126,9 +165,40 @@ if {[info exists ::env(ECO_SKIP_ROUTE)]} {
   exit 0
 }
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
+# The database before detailed routing, to restart the routing from
+sched_save 8_eco_placed
+
+# The router can stop with DRT-1231 (a pin without an access point) on nets
+# that the repair did not touch. The wires of the nets named in the message
+# are then destroyed too, and routing starts again, at most twice.
+proc eco_route_nets_of {message} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
+    set token [string trimright $token ".,:"]
+    set iterm [$block findITerm $token]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+set route_attempt 0
+while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+  incr route_attempt
+  puts "detailed routing stopped: $message"
+  if {![string match *DRT-1231* $message] || $route_attempt > 2} { error $message }
+  set nets [eco_route_nets_of $message]
+  if {[dict size $nets] == 0} { error "no net found in the message: $message" }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "wires destroyed on $name"
+  }
+  global_route -end_incremental -allow_congestion -resistance_aware
+}
 
 sched_save 8_eco
 

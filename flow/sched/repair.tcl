@@ -70,47 +70,9 @@ foreach entry $scan_enable_levels {
 # Port buffers
 # ==============================================================================
 
-# No port shares its net with logic: an input drives buffers only, and an
-# output net has no load but the port and buffers. Repair buffers most ports
-# on its own, but not those whose nets are short, and not those under case
-# analysis.
-# Run R3 left desc_valid, rst_cfg_n and seven scan_out bits without one (the
-# last flop of a chain drives its port and the logic beside it).
-set port_buffer_cell BUFx4_ASAP7_75t_L
-set port_buffers 0
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set name [$bterm getName]
-  if {$name in $clock_ports} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} { error "port $name has no pin" }
-  set core [$block getCoreArea]
-  set location [list \
-    [expr {double(min(max($x, [$core xMin]), [$core xMax])) / $dbu}] \
-    [expr {double(min(max($y, [$core yMin]), [$core yMax])) / $dbu}]]
-  # Loads other than buffers on the port's net
-  set logic_loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      incr logic_loads
-    }
-  }
-  if {$logic_loads == 0} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
-      -buffer_name port_buffer_$port_buffers
-  } else {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins [get_ports $name] \
-      -location $location -buffer_name port_buffer_$port_buffers
-  }
-  puts "port buffer on $name"
-  incr port_buffers
-}
+# Every signal port gets a buffer (ports.tcl).
+source [file join [file dirname [info script]] ports.tcl]
+set port_buffers [sched_port_buffers BUFx4_ASAP7_75t_L port_buffer]
 puts "port buffers inserted: $port_buffers"
 
 detailed_placement
