@@ -407,6 +407,13 @@ while the tree is built and joined to the register tree afterwards. The tree bui
 separate macro tree with a different arrival. clk_cfg drives about 100 flops
 in the south-west and has no insertion target.
 
+A clock cell pin on a net above the leaf level stands at least 0.4 um from
+each M5 strap pair. Beside a strap the M2 to M5 via stacks of the rails fill
+M3 and M4, and the router then reaches the pin over a jog of up to 2.7 um on
+M2 to M4, which the clock layer rule counts (run R5). The clock stage moves
+such cells by whole sites, and the ECO stage does so again on the routed
+layout.
+
 8 Power grid
 ============
 

@@ -308,16 +308,22 @@ puts "balance buffers: $balance_index"
 # M5 strap pairs, so that the router can reach it from M5 straight down
 # (clock_cells.tcl). The moved cells are held in place while the cells under
 # them make room.
+# Legalization can put a cell back beside a strap, so the move is made again,
+# up to three rounds.
 source [file join [file dirname [info script]] clock_cells.tcl]
-set clock_moved [sched_move_clock_cells]
-lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
-foreach inst $clock_held { $inst setPlacementStatus LOCKED }
-detailed_placement
-foreach inst $clock_held { $inst setPlacementStatus PLACED }
+for {set round 1} {$round <= 3} {incr round} {
+  set clock_moved [sched_move_clock_cells]
+  if {[llength $clock_moved] == 0} break
+  lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
+  foreach inst $clock_held { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $clock_held { $inst setPlacementStatus PLACED }
+  puts "round $round: clock cells moved clear of the M5 straps: [llength $clock_moved],\
+    held [llength $clock_held]"
+}
 check_placement -verbose
 estimate_parasitics -placement
-puts "clock cells moved clear of the M5 straps: [llength $clock_moved], held [llength $clock_held],\
-  still beside a strap: [dict size [sched_clock_cells_at_straps]]"
+puts "clock cells still beside a strap: [dict size [sched_clock_cells_at_straps]]"
 
 proc scene_slack {scene check} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $check] * 1e12}]

@@ -107,9 +107,9 @@ proc sched_span_clear {pairs x0 x1 clearance} {
   return 1
 }
 
-# Clock cells whose upper-level pins stand too close to a strap pair, with
-# the smallest shift in whole sites that clears every such pin of the cell
-# (searched up to 3 um either way)
+# Clock cells whose upper-level pins stand too close to a strap pair, each
+# with the shifts in whole sites that clear every such pin of the cell,
+# smallest first (searched up to 3 um either way)
 proc sched_clock_cells_at_straps {} {
   global sched_strap_clearance
   set block [ord::get_db_block]
@@ -124,8 +124,8 @@ proc sched_clock_cells_at_straps {} {
       set box [$iterm getBBox]
       list [$box xMin] [$box xMax]
     }]
-    set shift ""
-    for {set k 0} {$k <= $limit && $shift eq ""} {incr k} {
+    set shifts {}
+    for {set k 0} {$k <= $limit} {incr k} {
       foreach dx [lsort -unique [list [expr {-$k * $step}] [expr {$k * $step}]]] {
         set clear 1
         foreach span $spans {
@@ -135,24 +135,51 @@ proc sched_clock_cells_at_straps {} {
             break
           }
         }
-        if {$clear} { set shift $dx; break }
+        if {$clear} { lappend shifts $dx }
       }
+      if {$k == 0 && [llength $shifts] > 0} break
     }
-    if {$shift eq ""} { error "no place clear of the straps within 3 um for $name" }
-    if {$shift != 0} { dict set found $name $shift }
+    if {[llength $shifts] == 0} { error "no place clear of the straps within 3 um for $name" }
+    if {[lindex $shifts 0] != 0} { dict set found $name $shifts }
   }
   return $found
 }
 
-# Moves each such cell by its shift and returns the moved instances. The
-# caller legalizes.
+# Moves each such cell by the smallest of its shifts that keeps it inside the
+# core and off fixed cells (taps) and placement blockages, and returns the
+# moved instances. The caller legalizes.
 proc sched_move_clock_cells {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM COVER} || [[$inst getMaster] isBlock]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] { lappend fixed [$blockage getBBox] }
   set moved {}
-  dict for {name shift} [sched_clock_cells_at_straps] {
+  dict for {name shifts} [sched_clock_cells_at_straps] {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $shift}] $y
+    set box [$inst getBBox]
+    set chosen ""
+    foreach dx $shifts {
+      set x0 [expr {[$box xMin] + $dx}]
+      set x1 [expr {[$box xMax] + $dx}]
+      if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
+      set free 1
+      foreach other $fixed {
+        if {$x0 < [$other xMax] && [$other xMin] < $x1
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} { set chosen $dx; break }
+    }
+    if {$chosen eq ""} continue
+    $inst setLocation [expr {$x + $chosen}] $y
     lappend moved $inst
   }
   return $moved
@@ -161,16 +188,18 @@ proc sched_move_clock_cells {} {
 # Of the moved cells, those that can stay where they were put: inside the
 # core, on no fixed cell and on no other cell that stays. Returns the cells
 # that stay and the names of the placed cells under them, which must make
-# room when the caller legalizes with the staying cells locked.
+# room when the caller legalizes with the staying cells locked, with the
+# cells within two sites of them, so that padding holds.
 proc sched_clock_cells_hold {moved} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set pad [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
   set bins [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    for {set k [expr {[$box xMin] / $bin}]} {$k <= [$box xMax] / $bin} {incr k} {
+    for {set k [expr {([$box xMin] - $pad) / $bin}]} {$k <= ([$box xMax] + $pad) / $bin} {incr k} {
       dict lappend bins [list $k [$box yMin]] $inst
     }
   }
@@ -180,23 +209,26 @@ proc sched_clock_cells_hold {moved} {
     set box [$inst getBBox]
     set clash [expr {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]}]
     set others {}
-    for {set k [expr {[$box xMin] / $bin}]} {$k <= [$box xMax] / $bin} {incr k} {
+    for {set k [expr {([$box xMin] - $pad) / $bin}]} {$k <= ([$box xMax] + $pad) / $bin} {incr k} {
       if {![dict exists $bins [list $k [$box yMin]]]} continue
       foreach other [dict get $bins [list $k [$box yMin]]] {
         if {$other eq $inst} continue
         set obox [$other getBBox]
-        if {!([$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
-              && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax])} continue
-        if {[dict exists $held [$other getName]] || [$other getPlacementStatus] ne "PLACED"} {
+        if {!([$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax])} continue
+        set overlap [expr {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]}]
+        # Neighbours within two sites move too, so that their padding holds.
+        set near [expr {[$box xMin] - $pad < [$obox xMax] && [$obox xMin] < [$box xMax] + $pad}]
+        if {!$near} continue
+        if {$overlap && ([dict exists $held [$other getName]] || [$other getPlacementStatus] ne "PLACED")} {
           set clash 1
-        } else {
+        } elseif {[$other getPlacementStatus] eq "PLACED" && ![dict exists $held [$other getName]]} {
           lappend others [$other getName]
         }
       }
     }
     if {$clash} continue
     dict set held [$inst getName] $inst
-    foreach name $others { dict set under $name 1 }
+    foreach name [lsort -unique $others] { dict set under $name 1 }
   }
   return [list [dict values $held] [dict keys $under]]
 }

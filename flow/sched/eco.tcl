@@ -114,25 +114,39 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-# Cells that a moved clock cell now stands on make room for it; a moved clock
-# cell that cannot stay is legalized with the repaired cells.
-lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
-foreach name $clock_under { dict set changed $name 1 }
-foreach inst $clock_moved {
-  if {$inst ni $clock_held} { dict set changed [$inst getName] 1 }
-}
-puts "clock cells held: [llength $clock_held]; cells under them: [llength $clock_under]"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells that a moved clock cell now stands on, or stands within two sites
+# of, make room for it; a moved clock cell that cannot stay is legalized with
+# the repaired cells. Legalization can put such a cell back beside a strap,
+# so the move is made again, up to three rounds.
+proc legalize_changed {changed held} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  foreach inst $held { dict set kept [$inst getName] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name] && ![dict exists $kept $name]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    set clock_moved [sched_move_clock_cells]
+    if {[llength $clock_moved] == 0} break
+  }
+  lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
+  foreach name $clock_under { dict set changed $name 1 }
+  foreach inst $clock_moved { dict set changed [$inst getName] 1 }
+  puts "round $round: clock cells moved [llength $clock_moved], held [llength $clock_held],\
+    cells making room [llength $clock_under]"
+  legalize_changed $changed $clock_held
+}
 puts "clock cells still beside a strap after legalization: [dict size [sched_clock_cells_at_straps]]"
 check_placement -verbose
 

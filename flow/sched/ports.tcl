@@ -11,8 +11,9 @@
 # gate to the port and so had no load to count. Clock ports are left to the
 # clock tree. Returns the number of buffers inserted.
 
+# Buffers and the kit's hold buffers (HB) count as buffers.
 proc sched_is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 proc sched_port_buffers {cell prefix} {
