@@ -287,7 +287,8 @@ route: route_repair
 # nets that it touched, under the same kind of time bound
 eco: route
 	$(call run_stage,8_eco.odb,$(BUILD)/8_route.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/route_layers.tcl flow/sched/ports.tcl flow/sched/clock_cells.tcl flow/sched/eco.tcl,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/eco.tcl)
+	  flow/sched/route_layers.tcl flow/sched/ports.tcl flow/sched/clock_cells.tcl flow/sched/eco.tcl \
+	  flow/sched/eco_route.tcl,timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/eco.tcl)
 
 final: eco
 	$(call run_stage,9_final.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) flow/sched/final.tcl,\

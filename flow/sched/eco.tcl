@@ -180,56 +180,15 @@ if {[info exists ::env(ECO_SKIP_ROUTE)]} {
 }
 
 # The database before detailed routing, to restart the routing from
+# (eco_route.tcl run alone with ECO_ROUTE_ONLY), and the figures so far
 sched_save 8_eco_placed
-
-# The router can stop with DRT-1231 (a pin without an access point) on nets
-# that the repair did not touch. The wires of the nets named in the message
-# are then destroyed too, and routing starts again, at most twice.
-proc eco_route_nets_of {message} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-    set token [string trimright $token ".,:"]
-    set iterm [$block findITerm $token]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-set route_attempt 0
-while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-  incr route_attempt
-  puts "detailed routing stopped: $message"
-  if {![string match *DRT-1231* $message] || $route_attempt > 2} { error $message }
-  set nets [eco_route_nets_of $message]
-  if {[dict size $nets] == 0} { error "no net found in the message: $message" }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "wires destroyed on $name"
-  }
-  global_route -end_incremental -allow_congestion -resistance_aware
-}
-
-sched_save 8_eco
-
-# ==============================================================================
-# Reports
-# ==============================================================================
-
-read_extraction
-set after [eco_figures]
-set report [open $report_dir/eco_summary.txt w]
-puts $report [format "%-22s %12s %12s" figure before after]
+set repair_report [open $report_dir/eco_repair.txt w]
 foreach name {setup_worst_ss_ps setup_tns_ss_ps hold_worst_ss_ps hold_worst_ff_ps hold_tns_ff_ps limit_misses} \
-        a $before b $after {
-  puts $report [format "%-22s %12.1f %12.1f" $name $a $b]
+        value $before {
+  puts $repair_report [format "%-22s %12.1f" $name $value]
 }
-puts $report [format "%-22s %12d" cells_changed [dict size $changed]]
-puts $report [format "%-22s %12d" nets_rerouted [dict size $dirty]]
-puts $report [format "%-22s %12d" router_violations [detailed_route_num_drvs]]
-close $report
-file delete $build_dir/8_eco_extracted.spef
+puts $repair_report [format "%-22s %12d" cells_changed [dict size $changed]]
+puts $repair_report [format "%-22s %12d" nets_rerouted [dict size $dirty]]
+close $repair_report
+
+source [file join [file dirname [info script]] eco_route.tcl]
