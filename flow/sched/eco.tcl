@@ -80,11 +80,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock cells clear of the M5 straps (clock_cells.tcl). The clock stage keeps
-# them so; on a layout from before that rule they move here, by whole sites.
+# Clock cells clear of the M5 straps (clock_cells.tcl) are the clock stage's
+# work and are only counted here. Moving them on the routed layout, as tried
+# on run R5, had the router take their rerouted nets onto M3 and M4 (155
+# misses of the clock layer rule against 42) and shifted hold by 3 ps.
 source [file join [file dirname [info script]] clock_cells.tcl]
-set clock_moved [sched_move_clock_cells]
-puts "clock cells moved clear of the M5 straps: [llength $clock_moved]"
+puts "clock cells beside an M5 strap: [dict size [sched_clock_cells_at_straps]]"
 
 # Small margins: the parasitics here are the extracted ones, and only the
 # rerouted nets change after the repair. The run R5 sign-off read hold at FF
@@ -94,7 +95,13 @@ set eco_slew_margin  5
 set eco_cap_margin   5
 set eco_setup_margin 10
 set eco_hold_margin  5
+# Nets held constant by case analysis (test_mode and scan_en and the logic
+# behind them) carry no slew in the repair's view, yet the sign-off limits
+# apply to them: in run R5 one inverter behind test_mode drove a 160 um net
+# at 749 ps. The case analysis is lifted for the design repair alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+sched_read_sdc $::env(FUNC_SDC)
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 sta::set_crpr_enabled 1
@@ -114,40 +121,16 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-# Cells that a moved clock cell now stands on, or stands within two sites
-# of, make room for it; a moved clock cell that cannot stay is legalized with
-# the repaired cells. Legalization can put such a cell back beside a strap,
-# so the move is made again, up to three rounds.
-proc legalize_changed {changed held} {
-  set block [ord::get_db_block]
-  set kept [dict create]
-  foreach inst $held { dict set kept [$inst getName] 1 }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $changed $name] && ![dict exists $kept $name]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-
-for {set round 1} {$round <= 3} {incr round} {
-  if {$round > 1} {
-    set clock_moved [sched_move_clock_cells]
-    if {[llength $clock_moved] == 0} break
-  }
-  lassign [sched_clock_cells_hold $clock_moved] clock_held clock_under
-  foreach name $clock_under { dict set changed $name 1 }
-  foreach inst $clock_moved { dict set changed [$inst getName] 1 }
-  puts "round $round: clock cells moved [llength $clock_moved], held [llength $clock_held],\
-    cells making room [llength $clock_under]"
-  legalize_changed $changed $clock_held
-}
-puts "clock cells still beside a strap after legalization: [dict size [sched_clock_cells_at_straps]]"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
