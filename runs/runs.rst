@@ -3,7 +3,7 @@ Run table
 ==========
 
 Each run that decided something is listed below, with its record beside this
-file. Timing is at SS in func mode. Placement figures use estimated
+file. E2, the ECO stage run on R5's routed layout, is recorded with run R6. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
@@ -51,4 +51,12 @@ R5     eba4fe1     detailed   --        --        --      --        0       --  
 R5     eba4fe1     sign-off,  -18.8     -38.3     -4.8    --        --      85,735     28,739.4
                    part,
                    extracted
+E2     eba4fe1     ECO on     -4.9      -4.9      -7.4    --        0       85,821     28,739.4
+                   R5, sign-
+                   off part
+R6     eba4fe1     global     -24.5     -635.6    -11.5   0         --      --         --
+                   route
+R6     eba4fe1     global     +41.1     0         +4.9    --        --      --         --
+                   route,
+                   repaired
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

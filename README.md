@@ -10,33 +10,33 @@ completion) come from the receive path, and a register port on its own
 threshold. The block is implemented flat on ASAP7 with full scan, clock
 gating and the product manufacturability rules.
 
-![Routed layout, run R5](runs/img/final-r5.png)
+![Routed layout after one ECO round on run R5 (E2)](runs/img/final-e2.png)
 
 ## Status
 
-The design is **not signed off**. Run R5 (RTL eba4fe1, flow fb5ef2a) is the
-first layout of the current flow routed to the end: detailed routing
-converged to zero violations in nine passes (1 h 55 min at 12 threads),
-where runs R3 and R4 never came below 25,000. Its final database was made by
-the final stage's script run by hand on the routed database, without the
-ECO stage, and only part of the sign-off command has run on it (below).
-`make signoff` has not run on it, so the rows of `signoff/pending` still
-carry the figures of run R3 (flow 0d1d956, `make signoff` in both modes,
-SIGNOFF FAIL) where R5 has not replaced them.
+The design is **not signed off**. The nearest layout is E2: run R5 (RTL
+eba4fe1, flow fb5ef2a), routed to zero violations, then one round of the
+ECO stage (flow cecbad3) and the final stage. On it the sign-off command
+(`--only` the layout and timing checks, run record R6) passes placement,
+grid, macros, routing, LVS (no short, no open), DRC (no class of error
+beyond a stock block's), IR (1.66% on VDD, 1.64% on VSS), power, parasitics,
+corners and clocks, and the port-buffer item. Three misses remain, each
+small and each with its cause found: setup at SS -4.9 ps at one endpoint of
+the grant loop; hold at FF -7.4 ps at 30 SRAM write-data pins, from clock
+cells that the ECO moved; five pins over the slew limit on one net behind
+`test_mode`, which case analysis hid from the repair. The clock layer rule
+fails with 155 short M2 to M4 segments, again from the ECO's clock cell
+moves (42 on R5 before it).
 
-The crowding that stopped detailed routing before was traced and fixed at
-its cause (run R5, see its run record). Global routing at the platform's
-derate of 0.25, whose overflow map matches the detailed router's markers,
-showed that the flat 128-to-1 status read of the context table
-(`CTX_STATE`, `CTX_LIMIT`, `CTX_CLASS`) made about a fifth of the wire
-demand in the worst tiles, because synthesis paired contexts of distant
-groups at the first levels of its mux trees. The RTL now splits that read at
-the group boundary with a register (commit eba4fe1, reviewed in the design
-review's section 3, all bench runs passing). With it the same global route
-ends without overflow in 13 minutes, where run R4's netlist did not converge
-in 99. The partial placement blockage of run R4 is gone, and global
-placement takes 13 minutes instead of 49, after the supply pins were found
-to make the resizer slow inside the placer.
+The flow has been changed at each cause (commits dead408 to 0f6e637): the
+clock stage keeps clock cells clear of the M5 straps, the ECO stage no
+longer moves them and repairs slew with the case analysis lifted, every
+port gets a buffer, the repair on the global routes keeps 40 ps of setup
+margin (the measured gap was 37 ps), and the ECO routing restarts on
+DRT-1231. Run R6, `make signoff` from a clean checkout with these changes,
+was started in the session and reached detailed routing; its figures so far
+are in run record R6. `signoff/pending` holds E2's figures for what is
+still open; `runs/signoff.csv` still holds run R3's full run.
 
 The figures in the table name their run and commit; timing is func mode at
 SS unless named.
@@ -46,22 +46,22 @@ SS unless named.
 | Sends per 1000 cycles, two or more ready (1000) | 1000                                          | bench workload, eba4fe1 |
 | Sends per 1000 cycles, one context (500)        | 1000                                          | bench workload, eba4fe1 |
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
-| Core clock 850 MHz, setup at SS with OCV        | -18.8 ps on extracted parasitics (4 endpoints), signoff slack check before the ECO stage (miss) | R5, fb5ef2a |
-| Setup on global routes, current flow            | -33.5 ps before and +18.5 ps after the repair on the routes (20 ps margin) | R5, fb5ef2a |
-| Hold at SS, TT and FF, 8 ps uncertainty         | -4.8 ps at FF (8 endpoints, each mode), signoff slack check before the ECO stage (miss) | R5, fb5ef2a |
-| Scan shift 100 MHz                              | setup +4,465 ps at SS, signoff slack check (hold in shift mode as in the row above, run R5) | R3, 0d1d956 |
-| SLVT at most 28% of cells                       | 1.75% (1,501 of 85,735 cells), rule report on the final layout | R5, fb5ef2a |
-| Insertion delay 350 ps, skew 80 ps at SS        | 334.0 ps, skew 34.0 ps at SS; 221.6 / 30.5 ps at FF (clock report on extracted parasitics) | R3, 0d1d956 |
-| Insertion delay and skew, current flow          | 323.5 ps, skew 50.3 ps at SS; 217.0 / 42.9 ps at FF (clock report on extracted parasitics of the routed layout) | R5, fb5ef2a |
-| Static IR drop 3% per rail                      | 3.06% VDD, 3.00% VSS at the lower SRAMs (miss), power 53.2 mW, signoff | R3, 0d1d956 |
-| Static IR drop, denser grid (trial, not sign-off) | 1.66% VDD, 1.64% VSS with run R3's instance powers | R4, 5d0d6a9 |
-| Sign-off (`make signoff`)                       | SIGNOFF FAIL: 22 checks pass; routing, DRC, LVS, slack, electrical and IR fail | R3, 0d1d956 |
-| Sign-off, part run on the current flow          | routing, parasitics and corners pass; slack and electrical fail (before the ECO stage); DRC, LVS, IR and the rest not run | R5, fb5ef2a |
-| Rule reports (tracks, clock layers, padding)    | reserved tracks 0 misses, padding 0 misses on 24,360 instances, SLVT 1.75%; clock layers 42 segments (25.1 um) off M5 to M7, none at clk_cfg (miss) | R5, fb5ef2a |
-| Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255), 52.52% | R5, eba4fe1 |
-| About 48,000 cells                              | 82,972 synthesized (see sizing below)         | R5, eba4fe1            |
-| Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 36.4%, 10 extra iterations) | R5, fb5ef2a |
-| Detailed routing without violations             | 0 after nine passes, 1 h 55 min at 12 threads (35,752 after the first); signoff routing check passes | R5, fb5ef2a |
+| Core clock 850 MHz, setup at SS with OCV        | -4.9 ps at 1 of 17,914 endpoints after one ECO round (miss); -18.8 ps at 4 before it | E2 on R5, cecbad3 |
+| Setup on global routes                          | -24.5 ps before and +41.1 ps after the repair on the routes (40 ps margin) | R6, 33d4af1 |
+| Hold at SS, TT and FF, 8 ps uncertainty         | -7.4 ps at FF (30 endpoints into SRAM write data, each mode) after one ECO round (miss); SS and TT pass | E2 on R5, cecbad3 |
+| Scan shift 100 MHz                              | setup +4,465 ps at SS, signoff slack check (hold in shift mode as in the row above) | R3, 0d1d956 |
+| SLVT at most 28% of cells                       | 1.80% (1,545 of 85,821 cells), rule report on the final layout | E2 on R5, cecbad3 |
+| Insertion delay 350 ps, skew 80 ps at SS        | 323.5 ps, skew 50.3 ps at SS; 217.0 / 42.9 ps at FF (clock report on extracted parasitics, before the ECO) | R5, fb5ef2a |
+| Clock check of signoff                          | passes: mean arrival 274.7 ps, skew 49.1 ps, clock slew 54.0 ps (limit 60), port skew within bounds | E2 on R5, cecbad3 |
+| Static IR drop 3% per rail                      | 1.66% VDD, 1.64% VSS (signoff ir check), power 53.7 mW | E2 on R5, cecbad3 |
+| DRC and LVS                                     | DRC: no class beyond a stock block's (0 violations, 27,417 stock markers); LVS: 0 shorts, 0 opens of 86,508 nets | E2 on R5, cecbad3 |
+| Sign-off, full (`make signoff`)                 | SIGNOFF FAIL: 22 checks pass; routing, DRC, LVS, slack, electrical and IR fail | R3, 0d1d956 |
+| Sign-off, layout and timing checks              | placement, grid, macros, routing, DRC, LVS, IR, power, parasitics, corners, clocks pass; slack and electrical (slew) fail | E2 on R5, cecbad3 |
+| Rule reports (tracks, clock layers, padding)    | reserved tracks 0 misses, padding 0 misses on 24,360 instances; clock layers 155 segments (57.7 um) off M5 to M7 (miss; 42 before the ECO round) | E2 on R5, cecbad3 |
+| Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255, signoff goals item passes) | E2 on R5, cecbad3 |
+| About 48,000 cells                              | 82,681 synthesized (see sizing below)         | R6, dead408            |
+| Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
+| Detailed routing without violations             | 0 after nine passes, 1 h 55 min at 12 threads; signoff routing check passes | R5, fb5ef2a |
 
 ## Closed and open
 
@@ -73,11 +73,13 @@ rendezvous state proof (`make formal`), the constraints for func and shift,
 synthesis, scan insertion (16 chains), floorplan in the frozen outline,
 power grid, the rule script, placement with func WNS within 5% of the
 period at SS, and the early constraint check (`signoff run --early`). The
-clock tree stage balances the gated branches, the repair stage buffers
-`scan_en` by location and every port that meets logic, global routing at
-the calibrated derates ends without overflow, the repair on the global
-routes closes setup and hold there, and detailed routing converges to zero
-violations without a pass cap (run R5, signoff routing check passing). The hand-off views (`make
+clock tree stage balances the gated branches and keeps clock cells clear of
+the M5 straps, the repair stage buffers `scan_en` by location and every
+signal port, global routing at the calibrated derates ends without
+overflow, the repair on the global routes closes setup and hold there, and
+detailed routing converges to zero violations without a pass cap. On the
+routed layout of the current flow DRC, LVS, IR, routing and signoff's clock
+check pass (E2). The hand-off views (`make
 views`: GDS, LEF abstract with the reserved tracks open, Liberty at SS and
 FF, netlists, SPEF, stand-alone SDCs) and their check (`make check-views`,
 on a copy of run R3's layout: every port group of the models within 0.00 ps
@@ -88,42 +90,36 @@ and the view check) each fail their bad case in `tests/cases/`.
 
 Open:
 
+- Timing after one ECO round (E2): setup -4.9 ps at one grant-loop
+  endpoint, hold -7.4 ps at FF into 30 SRAM write-data pins (from the clock
+  cell moves that the ECO no longer makes), five slew pins on one net
+  behind `test_mode` (the ECO now repairs it; not yet run). A second ECO
+  round was not run; one round costs about an hour of routing.
+- Clock layer rule: 155 misses after E2 (42 before it). The cause of the
+  42, clock cell pins beside the M5 strap pairs, is fixed in the clock
+  stage (288 cells moved in run R6, 2 left), but no routed layout of it has
+  been judged yet. Three shapes at the `clk` port (an M4 jog of 0.12 um
+  where the router leaves the M5 pin) have no cure yet.
+- Run R6 (`make signoff` from a clean checkout of the current flow) reached
+  detailed routing in the session and did not finish; no full sign-off run
+  exists on the current flow, and `runs/signoff.csv` holds run R3's.
+- Run time: a full `make signoff` is estimated at about 6 h 50 min on this
+  machine from run R6's stage times, taken while other runs shared it
+  (synthesis 23 min, global placement 16, repair 23, global route 17, route
+  repair 28, detailed route about 2 h, ECO about 1 h 20, sign-off about
+  1 h, own scripts and views about 20 min), over the six hours aimed at; the
+  detailed router and the ECO's two full routing passes are most of it.
 - The crowding over the centre of the context table is smaller but not
-  gone: the worst tile of the calibrated guide map holds about twice the
-  overflow of the next area, and it made the router's second and third
-  passes slow (33 and 28 minutes). What crosses it now is mostly the
-  arbiter's gathering of ready bits and broadcast of grants and the E1 read
-  of the event path (finding R9 of the design review), with the broadcast
-  of the status context number's low bits.
-- Sign-off of run R5: part of the sign-off command (lock, routing, parasitics, corners, slack,
-  clocks, electrical) ran on the final database made from the converged
-  route, before any ECO. Setup at SS misses by 18.8 ps at 4 of 17,914
-  endpoints (TNS -38.3 ps; run R3: -53.2 ps at 259), a gap of 37 ps from the
-  global routes; hold misses by 4.8 ps at FF at 8 endpoints in each mode;
-  30 pins exceed the 320 ps slew limit at SS (worst 753 ps at one cell, 22
-  at TT and FF); work_valid meets logic without a port buffer. Parasitics,
-  corners and capacitance pass. The ECO stage, which is made for these
-  misses, did not run. The routing check passes (every net routed, no
-  open or short, the LEF rules hold).
-  signoff's clocks check was stopped unfinished when the session closed.
-- Not yet run on run R5's layout: the ECO stage, DRC, LVS, IR and power,
-  and the rest of `make signoff`. Their rows in `signoff/pending` keep run
-  R3's figures (DRC 13 rules, LVS 743 shorts, IR 3.06% / 3.00% with 1.66% /
-  1.64% in a trial of the denser grid).
-- The clock layer rule report finds 42 short router detours on M2 to M4
-  between clock cells (25.1 um in all) on run R5's layout, which the flow
-  does nothing against yet; the misses at the `clk_cfg` port are gone.
-- The ECO stage (`make eco`: extraction, repair with unchanged cells
-  locked, incremental routing of the touched nets) is now part of `make
-  final`, but its routing part has not yet run on a routed layout.
-- Clock: 323.5 ps at SS on the extracted layout of run R5 leaves 26.5 ps
-  to the 350 ps bound for the ECO. The tree changes of run C3 are not in
-  the flow.
+  gone: the arbiter's gathering of ready bits and broadcast of grants and
+  the E1 read of the event path (finding R9 of the design review), with the
+  broadcast of the status context number's low bits. The grant loop (27
+  cells on the worst path of E2) holds the last setup miss.
 - The twelve bench runs take 30 to 60 s of simulation together, over the
   40 s that signoff allows for them when the machine is loaded.
-- CI time: the landing of the previous session took 83 minutes. With the
-  global placement fix the placement half is estimated at 45 to 52 minutes
-  (synthesis 17 minutes, global placement 13 to 18), still past the aim.
+- CI time: the last landing took 44 minutes. The bench branch (signoff's
+  mutants alone 26 to 32 minutes) and the placement branch (synthesis 17 to
+  23 minutes, global placement 13 to 16) each stand near 40 minutes, past
+  the aim of 30.
 - The hand-off views have only been built from run R3's layout, which
   carries the old pin plan. Their Liberty output arcs are shifted to the
   block's arrival at the 10 fF port load, and the models carry no OCV
