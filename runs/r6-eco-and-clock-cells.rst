@@ -166,7 +166,12 @@ padding 0 misses on 24,360 instances, SLVT 1.80%; clock layers 155 misses
   in the south-west drives four gates 160 um away. test_mode and scan_en
   are held constant by case analysis in both modes, and the repair did not
   treat the net, while the sign-off limits apply to it. The ECO stage now
-  lifts the case analysis for its design repair alone.
+  lifts the case analysis for its design repair alone. A check on E2's
+  routed database with its final parasitics: repair_design with the case
+  analysis kept found 3 slew violations and left the five pins at 749 ps;
+  with it lifted it found 4, sized the inverter up to INVx2, added 2
+  buffers, and no pin was left over the limit (placement and routing of the
+  change not run).
 - Moving clock cells on the routed layout was a mistake: the router put
   their rerouted nets on M3 and M4 (155 misses) and the macro clock leaves
   moved, which is where the new hold misses into the SRAM write-data pins
