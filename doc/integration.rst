@@ -13,13 +13,13 @@ ports, the register map and the reset windows are specified in "Send
 scheduler: ports and registers". These notes add what the chip needs to
 place, route, power and time the block.
 
-The block is not signed off yet. The only routed layout so far is that of
-run R3, and its sign-off run ended with SIGNOFF FAIL on setup, routing, DRC,
-LVS, electrical rules and IR drop. The runs after it changed the flow but
-have not produced a routed database. The views that ``make views`` builds
-now (section 10) therefore come from the best routed database, run R3's,
-and not from a signed-off layout. Each figure below names the run that gave
-it.
+The block is not signed off yet. The best routed layout so far is E2: run
+R5, routed to zero violations, after one round of the ECO stage. On it the
+sign-off command's layout checks pass (routing, DRC, LVS, IR, clocks), and
+setup at SS misses by 4.9 ps at one endpoint, hold at FF by 7.4 ps at 30
+SRAM write-data pins, and five pins of one net exceed the slew limit (run
+record R6). The views that ``make views`` builds (section 10) come from E2,
+not from a signed-off layout. Each figure below names the run that gave it.
 
 1.1 Size
 --------
@@ -236,11 +236,10 @@ South  scan_en, test_mode, scan_in, scan_out     M5     34    x = 3.708 to 106.2
 Each pin shape is 0.1 um deep at the outline and one minimum width wide
 (24 nm on M4 and M5, 32 nm on M6), on a track of the block's grid.
 
-Run R3's layout, from which the current views are built, predates the
-present plan on two points. Its clk pin sits in the north-west corner
-(x = 5.772 um) with the other north pins spread around it, and its clk_cfg
-pin is on M4 at y = 74.460 um. Its west M4, east and south pins are at the
-positions above.
+E2's layout, from which the current views are built, has the pin plan
+above. Run R3's layout, from which earlier views were built, differed on two
+points: its clk pin sat in the north-west corner (x = 5.772 um), and its
+clk_cfg pin was on M4 at y = 74.460 um.
 
 9.2 Orientation of the second instance
 --------------------------------------
@@ -321,8 +320,8 @@ spacing on each side). A chip wire over the block must therefore be of
 minimum width (32 nm) and centred on a reserved track, and it can change
 between M6 and M7 only where two reserved tracks cross. ``make check-views``
 found 0 of the 554 M6 and 0 of the 832 M7 reserved tracks blocked in the
-abstract of run R3's layout, and the block's reserved-track rule report found
-no block wiring on them in the same run. Chip signals are not planned on M8
+abstract of E2's layout, and the block's reserved-track rule report found
+no block wiring on them in the same layout. Chip signals are not planned on M8
 and M9 over the block, which hold its supply straps.
 
 9.5 Power and IR drop
@@ -334,7 +333,7 @@ vertical straps on M9. The supply pins are the M9 straps, one VDD and VSS
 pair every 10.8 um, each 0.8 um wide, and the chip's grid connects to the
 block there. The LEF abstract also lists the M8 straps as supply pin shapes.
 Since run R4 the M8 straps come in pairs every 5.38 um, in place of the
-10.75 um of run R3's layout, which the current views carry.
+10.75 um of run R3's layout.
 
 The block's limit is a static drop of 3% of the supply on each rail,
 measured from its M9 pins. The chip's grid drop up to those pins adds to it,
@@ -349,6 +348,9 @@ Run    M8 strap pairs      VDD     VSS     Status
 R3     every 10.75 um      3.06%   3.00%   sign-off, miss
 R4     every 5.38 um       1.66%   1.64%   trial with run R3's instance
                                            powers, not a sign-off figure
+E2     every 5.38 um       1.66%   1.64%   signoff ir check on the routed
+                                           layout after one ECO round on
+                                           run R5, pass (53.7 mW)
 =====  ==================  ======  ======  ==================================
 
 Run R3's sign-off gave 53.2 mW for the block, 43.4 mW of it in the macros,
@@ -361,7 +363,10 @@ which is also an estimate.
 ----------
 
 ``make views`` writes the views below from the final database into
-``build/sched/views``. They are currently built from run R3's layout.
+``build/sched/views``. They are currently built from E2's layout (run R5
+after one ECO round), with ``make views-physical views-corner-ss
+views-corner-ff BUILD=build/r5``, as no run of the current flow has reached
+its final stage.
 
 ================  ================================  ==========================================
 View              Files                             Content
@@ -410,21 +415,22 @@ group), each func SDC view against the func constraints on the block, and
 each SDC view read alone. ``make check-views-selftest`` feeds it two bad
 views (a pin moved by one track and an event setup arc 20 ps late), and
 passes only when the check fails each on the item changed. ``make signoff`` runs
-the views and their check together. The check passed on a copy of run R3's
-layout, with the results below.
+the views and their check together. The check passed on E2's layout, and
+both bad views failed on their items, with the results below.
 
 ========================  ===========================================================
-Item                      Result, run R3
+Item                      Result, E2
 ========================  ===========================================================
 LEF size and pins         213.03 x 142.02 um, 304 signal pins, 0 differ
-LEF supply pins           65 M8 and M9 strap shapes, equal to the database
+LEF supply pins           91 M8 and M9 strap shapes, equal to the database
 Reserved tracks           M6 0 of 554 blocked, M7 0 of 832 blocked
 Obstructions              M1 to M5 100%, M6 62.6%, M7 62.5%, no pin covered
 GDS                       outline, 304 pin labels, 343 pin shapes and the VDD and
                           VSS labels on M9 match the database
 Models                    setup and hold of each port group at SS and FF within
-                          0.00 ps of the block
-SDC views                 20 group slacks at SS and FF equal to those of the mode
+                          0.01 ps of the block (reset hold: no timed path in
+                          either)
+SDC views                 group slacks at SS and FF equal to those of the mode
                           constraints, 598 port delays read without warnings
 ========================  ===========================================================
 
@@ -442,26 +448,25 @@ The views carry the following limits, which the chip must allow for.
 * The models carry no OCV derate. A derate that the chip sets on the instance
   scales the output arcs but not the setup and hold checks of the inputs, so
   with 5% OCV the input checks read optimistic by the amounts below, at most
-  33 ps at SS. The chip should keep them as margin until the models carry
+  31 ps at SS. The chip should keep them as margin until the models carry
   the derate.
 * The reset max-delay exceptions of section 3 are not carried by the models.
   The chip bounds its reset nets itself, or times them with the netlist and
   the SDC views.
-* Run R3's layout misses setup by 53.2 ps inside the block, holds router
-  violations and carries the earlier north pins, clk_cfg pin and M8 grid.
-  Views built from it serve floorplanning and trial timing, not chip
-  sign-off.
+* E2's layout misses setup by 4.9 ps and hold at FF by 7.4 ps inside the
+  block, and its clock layer rule report fails. Views built from it serve
+  floorplanning and trial timing, not chip sign-off.
 
 The optimism of the input checks, as the difference between the block's
 slack with 5% OCV and the model's, is listed below in ps, from ``make
-check-views`` on run R3's layout. The output checks agree with OCV as well.
+check-views`` on E2's layout. The output checks agree with OCV as well.
 
 ==================  ========  =======  ========  =======
 Input group         Setup SS  Hold SS  Setup FF  Hold FF
 ==================  ========  =======  ========  =======
-Descriptor inputs   25.3      18.1     15.7      12.2
-Event inputs        20.6      19.4     12.7      12.8
-work_ready          32.9      18.4     20.9      12.3
-Register inputs     5.9       5.3      3.5       3.4
-Scan inputs (func)  19.9      10.1     11.8      6.8
+Descriptor inputs   25.2      15.9     17.4      10.8
+Event inputs        17.5      15.0     10.1      12.1
+work_ready          30.9      17.4     19.9      11.6
+Register inputs     6.2       5.2      4.0       3.3
+Scan inputs (func)  17.0      10.6     12.1      5.6
 ==================  ========  =======  ========  =======

@@ -243,3 +243,18 @@ The layout after the ECO round:
 
 .. image:: img/final-e2.png
    :width: 100%
+
+9 Hand-off views of E2
+======================
+
+With no final database of the current flow, the views were built from E2's
+(``make views-physical views-corner-ss views-corner-ff BUILD=build/r5``,
+one thread each, 958 s) and checked (``make check-views BUILD=build/r5``,
+899 s): PASS on all 53 items, the two reset hold groups having no timed
+path in block or model. Every port group of the models lies within 0.01 ps
+of the block at SS and FF; the LEF has 304 signal pins, 91 M8 and M9 strap
+shapes and 0 of 554 M6 and 0 of 832 M7 reserved tracks blocked; the GDS
+outline, labels and pin shapes match; the four SDC views read alone with
+598 port delays each. ``make check-views-selftest`` failed both bad views
+on their items (work_valid moved by one track; the rdv_kind setup arc
+20 ps late).

@@ -82,8 +82,8 @@ routed layout of the current flow DRC, LVS, IR, routing and signoff's clock
 check pass (E2). The hand-off views (`make
 views`: GDS, LEF abstract with the reserved tracks open, Liberty at SS and
 FF, netlists, SPEF, stand-alone SDCs) and their check (`make check-views`,
-on a copy of run R3's layout: every port group of the models within 0.00 ps
-of the block) are built; the integration notes follow the block as built.
+on E2's layout: every port group of the models within 0.01 ps of the block)
+are built; the integration notes follow the block as built.
 The project's own checks (scan shift through all 16 chains, the four-state
 reset simulation, the clock report, the rule reports, the floorplan check
 and the view check) each fail their bad case in `tests/cases/`.
@@ -120,10 +120,12 @@ Open:
   mutants alone 26 to 32 minutes) and the placement branch (synthesis 17 to
   23 minutes, global placement 13 to 16) each stand near 40 minutes, past
   the aim of 30.
-- The hand-off views have only been built from run R3's layout, which
-  carries the old pin plan. Their Liberty output arcs are shifted to the
-  block's arrival at the 10 fF port load, and the models carry no OCV
-  derate (see the integration notes).
+- The hand-off views are built from E2's layout (run R5 after one ECO
+  round, not signed off) and `make check-views` passes on them (53 items;
+  reset hold has no timed path in block or model), with both bad views
+  failing as they must; no view comes from a signed-off layout yet. Their
+  Liberty output arcs are shifted to the block's arrival at the 10 fF port
+  load, and the models carry no OCV derate (see the integration notes).
 - Release 1.0 is not made, because nothing is signed off.
 
 ### Sizing
