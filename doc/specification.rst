@@ -409,10 +409,10 @@ in the south-west and has no insertion target.
 
 A clock cell pin on a net above the leaf level stands at least 0.4 um from
 each M5 strap pair. Beside a strap the M2 to M5 via stacks of the rails fill
-M3 and M4, and the router then reaches the pin over a jog of up to 2.7 um on
-M2 to M4, which the clock layer rule counts (run R5). The clock stage moves
-such cells by whole sites, and the ECO stage does so again on the routed
-layout.
+M3 and M4, and the router reached such pins over jogs of up to 2.7 um on M2
+to M4, which the clock layer rule counts (run R5). The clock stage moves
+such cells by whole sites. The clearance alone did not remove the jogs (run
+R6), and the clock layer rule is not yet met.
 
 8 Power grid
 ============

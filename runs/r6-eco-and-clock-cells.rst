@@ -201,11 +201,49 @@ clock tree         614        288 clock cells moved off the straps, 2 left
 repair             1,381      setup +6.6 ps, hold SS +10.1 / FF +5.0 ps (estimated)
 global route       1,014      overflow 0, usage 35.6%; setup -24.5 ps, hold FF -11.5 ps
 route repair       1,692      setup +41.1 ps (40 ps margin), hold FF +4.9 ps
-detailed route     see below
+detailed route     5,623      0 violations after five passes
 =================  =========  ===================================================
 
 The route-repair margin was raised from 20 to 40 ps after R5's measured
 gap of 37 ps between the global routes and extraction.
+
+Detailed routing (violations after each pass, time): 34,586 (25.1 min),
+6,855 (32.4 min), 5,639 (21.4 min), 187 (11.0 min), 0 (1.6 min); 1 h 31
+min in the router, peak 31.1 GB (R5: nine passes, 1 h 52 min).
+
+The ECO stage then started on the routed database, and its extraction gave
+the routed layout's figures before any ECO:
+
+.. code-block:: text
+
+   figures on extracted parasitics before the repair:
+     setup worst SS +25.19 ps, TNS 0; hold SS +4.31 ps, FF -4.65 ps (TNS -20.03)
+     0 slew and capacitance lines over their limits (case analysis kept)
+   clock cells beside an M5 strap: 2
+
+Setup now holds on the routed layout with 25 ps to spare: the step from the
+global routes (+41.1 ps) to extraction was 16 ps, against 37 ps in R5. The
+stage's repair found 3 slew violations with the case analysis lifted (one
+buffer for 3 nets), 82 hold endpoints (83 hold buffers) and no port without
+a buffer. The stage was stopped there for the session's end, before its
+routing; no 8_eco database of R6 exists.
+
+The project's rule reports on R6's routed database (8_route, before the
+ECO): reserved tracks 0 misses, padding 0 misses on 24,409 instances, SLVT
+2.01%, and the clock layer rule 63 misses (40.8 um) against R5's 42. The
+strap clearance of section 2 did not cure the jogs. Of the 63 shapes, 41
+lie within 1 um of a strap pair and 8 under one (R5: 30 and 6 of 42);
+Of the 36 segments among them, 19 are on M2 (about 1 to 1.7 um, some
+running under a strap column: u_context.dynamic_clk[15] from 61.38 to
+62.51 um, across the pair at 61.72 to 62.09 um), 13 on M4 and 4 on M3; the
+rest are vias and patches. So the router still drops from M5 on one side of a strap column
+and reaches the pin across it in some places. The cause is therefore not only the
+pin's distance to the strap; the way down from M5 next to a strap column
+(spacing to the wide strap, the rail via stacks on M3 and M4) has to be
+read from the router's access paths of a few such nets, which was not done
+in the session. The clearance stays in the clock stage for now (setup on the
+routed layout is +25.2 ps with it; its own timing cost was not measured)
+and is judged again with the next cure.
 
 8 Worst paths of E2 at sign-off
 ===============================

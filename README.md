@@ -28,15 +28,19 @@ cells that the ECO moved; five pins over the slew limit on one net behind
 fails with 155 short M2 to M4 segments, again from the ECO's clock cell
 moves (42 on R5 before it).
 
-The flow has been changed at each cause (commits dead408 to 0f6e637): the
-clock stage keeps clock cells clear of the M5 straps, the ECO stage no
-longer moves them and repairs slew with the case analysis lifted, every
-port gets a buffer, the repair on the global routes keeps 40 ps of setup
-margin (the measured gap was 37 ps), and the ECO routing restarts on
-DRT-1231. Run R6, `make signoff` from a clean checkout with these changes,
-was started in the session and reached detailed routing; its figures so far
-are in run record R6. `signoff/pending` holds E2's figures for what is
-still open; `runs/signoff.csv` still holds run R3's full run.
+The flow was then changed at each cause (commits dead408 to 0f6e637): the
+ECO stage no longer moves clock cells and repairs slew with the case
+analysis lifted, every port gets a buffer, the repair on the global routes
+keeps 40 ps of setup margin (the measured gap was 37 ps), and the ECO
+routing restarts on DRT-1231. Run R6, `make signoff` from a clean checkout
+with these changes, routed to zero violations in five passes (1 h 31 min),
+and its routed layout, before any ECO, holds setup at SS with +25.2 ps and
+misses hold at FF by 4.6 ps (OpenROAD extraction); its ECO stage was
+stopped for the session's end after its repair (83 hold buffers), so no
+sign-off run exists on it. The clock stage's new strap clearance for clock
+cells did not cure the clock layer misses (63 on R6's routed layout).
+`signoff/pending` holds the latest figures of what is still open;
+`runs/signoff.csv` still holds run R3's full run.
 
 The figures in the table name their run and commit; timing is func mode at
 SS unless named.
@@ -48,6 +52,7 @@ SS unless named.
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
 | Core clock 850 MHz, setup at SS with OCV        | -4.9 ps at 1 of 17,914 endpoints after one ECO round (miss); -18.8 ps at 4 before it | E2 on R5, cecbad3 |
 | Setup on global routes                          | -24.5 ps before and +41.1 ps after the repair on the routes (40 ps margin) | R6, 33d4af1 |
+| Setup and hold on the routed layout, current flow | setup +25.2 ps at SS (TNS 0); hold +4.3 ps at SS, -4.6 ps at FF (TNS -20.0), before the ECO stage; OpenROAD extraction, not signoff | R6, 33d4af1 |
 | Hold at SS, TT and FF, 8 ps uncertainty         | -7.4 ps at FF (30 endpoints into SRAM write data, each mode) after one ECO round (miss); SS and TT pass | E2 on R5, cecbad3 |
 | Scan shift 100 MHz                              | setup +4,465 ps at SS, signoff slack check (hold in shift mode as in the row above) | R3, 0d1d956 |
 | SLVT at most 28% of cells                       | 1.80% (1,545 of 85,821 cells), rule report on the final layout | E2 on R5, cecbad3 |
@@ -61,7 +66,8 @@ SS unless named.
 | Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255, signoff goals item passes) | E2 on R5, cecbad3 |
 | About 48,000 cells                              | 82,681 synthesized (see sizing below)         | R6, dead408            |
 | Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
-| Detailed routing without violations             | 0 after nine passes, 1 h 55 min at 12 threads; signoff routing check passes | R5, fb5ef2a |
+| Detailed routing without violations             | 0 after five passes, 1 h 31 min at 12 threads (34,586 after the first) | R6, 33d4af1 |
+| Clock layer rule, current flow                  | 63 segments and vias (40.8 um) off M5 to M7 on the routed layout before the ECO (miss) | R6, 33d4af1 |
 
 ## Closed and open
 
@@ -95,14 +101,17 @@ Open:
   cell moves that the ECO no longer makes), five slew pins on one net
   behind `test_mode` (the ECO now repairs it; not yet run). A second ECO
   round was not run; one round costs about an hour of routing.
-- Clock layer rule: 155 misses after E2 (42 before it). The cause of the
-  42, clock cell pins beside the M5 strap pairs, is fixed in the clock
-  stage (288 cells moved in run R6, 2 left), but no routed layout of it has
-  been judged yet. Three shapes at the `clk` port (an M4 jog of 0.12 um
-  where the router leaves the M5 pin) have no cure yet.
-- Run R6 (`make signoff` from a clean checkout of the current flow) reached
-  detailed routing in the session and did not finish; no full sign-off run
-  exists on the current flow, and `runs/signoff.csv` holds run R3's.
+- Clock layer rule: 63 misses on R6's routed layout, 42 on R5's, 155 after
+  E2. Most lie within 1 um of an M5 strap pair, but keeping clock cell pins
+  0.4 um clear of the pairs (clock stage, 288 cells moved in R6) did not
+  reduce them, so the cause is only partly known (run record R6). Three
+  shapes at the `clk` port (an M4 jog of 0.12 um where the router leaves
+  the M5 pin) have no cure yet.
+- Run R6 (`make signoff` from a clean checkout of the current flow) was
+  stopped in its ECO stage at the session's end; no full sign-off run
+  exists on the current flow, and `runs/signoff.csv` holds run R3's. Its
+  routed layout holds setup (+25.2 ps) and misses hold at FF by 4.6 ps
+  before the ECO.
 - Run time: a full `make signoff` is estimated at about 6 h 50 min on this
   machine from run R6's stage times, taken while other runs shared it
   (synthesis 23 min, global placement 16, repair 23, global route 17, route
