@@ -163,7 +163,7 @@ also needs Rumur (Debian package `rumur`).
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
 | `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
-| `make route`, `make eco`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets; fill, final database, GDS and SPEF |
+| `make route`, `make eco`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement); fill, final database, GDS and SPEF |
 | `make views`, `make check-views` | hand-off views from the final database (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check against the layout |
 | `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
 | `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
