@@ -20,11 +20,11 @@ ECO stage (flow cecbad3) and the final stage. On it the sign-off command
 (`--only` the layout and timing checks, run record R6) passes placement,
 grid, macros, routing, LVS (no short, no open), DRC (no class of error
 beyond a stock block's), IR (1.66% on VDD, 1.64% on VSS), power, parasitics,
-corners and clocks, and the port-buffer item. Three misses remain, each
-small and each with its cause found: setup at SS -4.9 ps at one endpoint of
-the grant loop; hold at FF -7.4 ps at 30 SRAM write-data pins, from clock
-cells that the ECO moved; five pins over the slew limit on one net behind
-`test_mode`, which case analysis hid from the repair. The clock layer rule
+corners and clocks, and the port-buffer item. Three small misses remain:
+setup at SS -4.9 ps at one endpoint of the grant loop; hold at FF -7.4 ps
+at 30 SRAM write-data pins, from clock cells that the ECO moved; five pins
+over the slew limit on one net behind `test_mode`, which case analysis hid
+from the repair. The clock layer rule
 fails with 155 short M2 to M4 segments, again from the ECO's clock cell
 moves (42 on R5 before it).
 
@@ -52,7 +52,7 @@ SS unless named.
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
 | Core clock 850 MHz, setup at SS with OCV        | -4.9 ps at 1 of 17,914 endpoints after one ECO round (miss); -18.8 ps at 4 before it | E2 on R5, cecbad3 |
 | Setup on global routes                          | -24.5 ps before and +41.1 ps after the repair on the routes (40 ps margin) | R6, 33d4af1 |
-| Setup and hold on the routed layout, current flow | setup +25.2 ps at SS (TNS 0); hold +4.3 ps at SS, -4.6 ps at FF (TNS -20.0), before the ECO stage; OpenROAD extraction, not signoff | R6, 33d4af1 |
+| Setup and hold on the routed layout, current flow | setup +25.2 ps at SS (TNS 0); hold +4.3 ps at SS, -4.6 ps at FF (TNS -20.0), before the ECO stage; OpenROAD extraction, not signoff | R6, 0f6e637 |
 | Hold at SS, TT and FF, 8 ps uncertainty         | -7.4 ps at FF (30 endpoints into SRAM write data, each mode) after one ECO round (miss); SS and TT pass | E2 on R5, cecbad3 |
 | Scan shift 100 MHz                              | setup +4,465 ps at SS, signoff slack check (hold in shift mode as in the row above) | R3, 0d1d956 |
 | SLVT at most 28% of cells                       | 1.80% (1,545 of 85,821 cells), rule report on the final layout | E2 on R5, cecbad3 |
@@ -66,8 +66,8 @@ SS unless named.
 | Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255, signoff goals item passes) | E2 on R5, cecbad3 |
 | About 48,000 cells                              | 82,681 synthesized (see sizing below)         | R6, dead408            |
 | Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
-| Detailed routing without violations             | 0 after five passes, 1 h 31 min at 12 threads (34,586 after the first) | R6, 33d4af1 |
-| Clock layer rule, current flow                  | 63 segments and vias (40.8 um) off M5 to M7 on the routed layout before the ECO (miss) | R6, 33d4af1 |
+| Detailed routing without violations             | 0 after five passes, 1 h 31 min at 12 threads (34,586 after the first) | R6, 0f6e637 |
+| Clock layer rule, current flow                  | 63 segments and vias (40.8 um) off M5 to M7 on the routed layout before the ECO (miss) | R6, 0f6e637 |
 
 ## Closed and open
 
@@ -79,8 +79,7 @@ rendezvous state proof (`make formal`), the constraints for func and shift,
 synthesis, scan insertion (16 chains), floorplan in the frozen outline,
 power grid, the rule script, placement with func WNS within 5% of the
 period at SS, and the early constraint check (`signoff run --early`). The
-clock tree stage balances the gated branches and keeps clock cells clear of
-the M5 straps, the repair stage buffers `scan_en` by location and every
+clock tree stage balances the gated branches, the repair stage buffers `scan_en` by location and every
 signal port, global routing at the calibrated derates ends without
 overflow, the repair on the global routes closes setup and hold there, and
 detailed routing converges to zero violations without a pass cap. On the
