@@ -257,7 +257,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route_repair route final final-image clock-report clock-report-selftest
+.PHONY: cts repair route_global route_repair route clock_route final final-image clock-report clock-report-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -292,8 +292,17 @@ eco: route
 	  flow/sched/eco_route.tcl flow/sched/eco_extract.tcl flow/sched/eco_stage.sh,\
 	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/eco_stage.sh "$(OPENROAD)")
 
-final: eco
-	$(call run_stage,9_final.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) flow/sched/final.tcl,\
+# Clock nets above the leaf level that the detailed router joined on M2 to M4
+# are routed again alone, with M2 to M4 closed to them outside their pins'
+# access windows (clock_route.tcl). The stage fails on any router violation
+# and on any change to another net's wire.
+clock_route: eco
+	$(call run_stage,8_clock.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl,\
+	  timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/clock_route.tcl)
+
+final: clock_route
+	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\
 	  $(OPENROAD) flow/sched/final.tcl)
 
 # Picture of the final layout, supply wiring left out
