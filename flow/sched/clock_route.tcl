@@ -11,9 +11,10 @@
 #
 # This stage reroutes each clock net above the leaf level that has a wire on
 # M1 to M4 away from its pins, in the routed database of the ECO stage:
-#   1. every other net is made special for the session, so that the router
-#      keeps its wires as fixed shapes and routes only the chosen nets, and
-#      its route guides are set aside;
+#   1. every other net is made special for the session, with its wire's
+#      shapes as special wiring, so that the router keeps them as fixed
+#      shapes and routes only the chosen nets, and its route guides are set
+#      aside;
 #   2. temporary obstructions cover M2 to M4 around the chosen nets, with a
 #      window around each of their pins (the pin's box grown by
 #      window_margin, less than the 1 um bound), and windows of two pins of
@@ -21,7 +22,7 @@
 #      over M5 to M7;
 #   3. the chosen nets' wires are destroyed and the detailed router routes
 #      them again, to zero violations, or the stage fails;
-#   4. obstructions, special flags and guides are taken back, every other
+#   4. obstructions, special wiring, flags and guides are taken back, every other
 #      net gets back a copy of its wire made before routing, and each is
 #      compared with its state before the stage.
 
@@ -282,6 +283,80 @@ proc wire_signature {net} {
   return "[llength $items] [zlib crc32 [join $items \n]]"
 }
 
+# The shapes of a net's wire as special wiring of the net: each segment as a
+# box (half its width, or its given extension, past each end), each patch as
+# its box and each via at its place, all of shape type STRIPE, which the
+# router reads with square ends. Returns the special wire.
+proc hold_as_special {net} {
+  global decoder tech
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set patches {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} { lappend patches $index }
+  }
+  set layer ""
+  set half 0
+  set point {}
+  set point_ext ""
+  $decoder begin $wire
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION \
+        || $opcode == $::odb::dbWireDecoder_SHORT} {
+      set layer [$decoder getLayer]
+      set half [expr {[$layer getWidth] / 2}]
+      set point {}
+      set point_ext ""
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set half [expr {[[$decoder getRule] getWidth] / 2}]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set ext ""
+      } else {
+        lassign [$decoder getPoint_ext] x y ext
+      }
+      if {[llength $point] == 2 && ($x != [lindex $point 0] || $y != [lindex $point 1])} {
+        lassign $point px py
+        set start [expr {$point_ext eq "" ? $half : $point_ext}]
+        set end   [expr {$ext eq "" ? $half : $ext}]
+        if {$x == $px} {
+          set low  [expr {$y > $py ? $py - $start : $y - $end}]
+          set high [expr {$y > $py ? $y + $end : $py + $start}]
+          odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high STRIPE
+        } elseif {$y == $py} {
+          set low  [expr {$x > $px ? $px - $start : $x - $end}]
+          set high [expr {$x > $px ? $x + $end : $px + $start}]
+          odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] STRIPE
+        } else {
+          error "net [$net getName]: diagonal segment ($px $py) to ($x $y)"
+        }
+      }
+      set point [list $x $y]
+      set point_ext $ext
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {[llength $point] != 2} { error "net [$net getName]: via [$via getName] without a point" }
+      odb::dbSBox_create $swire $via {*}$point STRIPE
+      set bottom [$via getBottomLayer]
+      set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+      set half [expr {[$layer getWidth] / 2}]
+      set point_ext ""
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set patches [lassign $patches offset]
+      if {$offset eq "" || [llength $point] != 2} { error "net [$net getName]: patch not read" }
+      lassign $point px py
+      lassign [lmap k {0 1 2 3} { $wire getData [expr {$offset + $k}] }] x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer [expr {$px + min($x0, $x1)}] [expr {$py + min($y0, $y1)}] \
+        [expr {$px + max($x0, $x1)}] [expr {$py + max($y0, $y1)}] STRIPE
+    }
+  }
+  return $swire
+}
+
 if {[dict size $chosen] > 0} {
 
   # ----------------------------------------------------------------------------
@@ -300,20 +375,30 @@ if {[dict size $chosen] > 0} {
         [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
       odb::dbGuide_destroy $guide
     }
-    # The router reads a special net's wire as fixed shapes, but on writing
-    # back it keeps no wire on a special net (trial on run R6's database: the
-    # wires of all 85,929 held nets were gone). A copy, attached to no net,
-    # is put back afterwards.
+    # The router reads only the special wiring of a special net, so the
+    # net's wire is given to it as special wiring for the session (run R7's
+    # first sign-off: with the regular wire alone, the rerouted clock nets
+    # ran through other nets' wires, 33 shorts). On writing back the router
+    # keeps no regular wire on a special net (trial on run R6's database:
+    # the wires of all 85,929 held nets were gone), so a copy, attached to
+    # no net, is put back afterwards.
     set copy NULL
+    set swire NULL
     if {[$net getWire] ne "NULL"} {
       set copy [odb::dbWire_create $block]
       $copy append [$net getWire]
+      set swire [hold_as_special $net]
     }
-    lappend held [list $net $saved $copy]
+    lappend held [list $net $saved $copy $swire]
     dict set signatures [$net getName] [wire_signature $net]
     $net setSpecial
   }
-  puts "nets held: [llength $held]"
+  set special_boxes 0
+  foreach entry $held {
+    set swire [lindex $entry 3]
+    if {$swire ne "NULL"} { incr special_boxes [llength [$swire getWires]] }
+  }
+  puts "nets held: [llength $held], their wires as $special_boxes special shapes"
 
   # ----------------------------------------------------------------------------
   # Obstructions on M2 to M4 with windows at the pins
@@ -546,7 +631,8 @@ if {[dict size $chosen] > 0} {
   set restored 0
   set changed {}
   foreach entry $held {
-    lassign $entry net saved copy
+    lassign $entry net saved copy swire
+    if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
     $net clearSpecial
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {$copy ne "NULL"} { $copy attach $net }
