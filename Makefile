@@ -298,7 +298,7 @@ eco: route
 # and on any change to another net's wire.
 clock_route: eco
 	$(call run_stage,8_clock.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl,\
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route_keep.txt,\
 	  timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/clock_route.tcl)
 
 final: clock_route

@@ -196,10 +196,27 @@ proc stray_points {net} {
   return $strays
 }
 
+# Nets left on their routes (clock_route_keep.txt, one name a line, # starts
+# a comment). A name that matches no clock net above the leaf level stops the
+# stage.
+set keep {}
+set plain_names [dict create]
+dict for {name net} $upper { dict set plain_names [string map {\\ ""} $name] $name }
+set handle [open [file join [file dirname [info script]] clock_route_keep.txt]]
+foreach line [split [read $handle] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![dict exists $plain_names $line]} { error "clock_route_keep.txt: $line is no clock net above the leaf level" }
+  lappend keep [dict get $plain_names $line]
+}
+close $handle
+puts "nets kept on their routes: [llength $keep]"
+
 proc chosen_nets {} {
-  global upper
+  global upper keep
   set chosen [dict create]
   dict for {name net} $upper {
+    if {$name in $keep} continue
     set strays [stray_points $net]
     if {[llength $strays] > 0} { dict set chosen $name $strays }
   }
@@ -670,7 +687,13 @@ if {[dict size $chosen] > 0} {
 # ==============================================================================
 
 set after [chosen_nets]
-puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $after]"
+set kept_strays 0
+foreach name $keep {
+  set strays [stray_points [dict get $upper $name]]
+  puts $report "kept on its route: $name, [llength $strays] shapes outside the bound"
+  incr kept_strays [llength $strays]
+}
+puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $after] routed here, [llength $keep] kept ($kept_strays shapes)"
 dict for {name strays} $after {
   puts $report "  $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
 }
