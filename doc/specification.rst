@@ -412,7 +412,12 @@ each M5 strap pair. Beside a strap the M2 to M5 via stacks of the rails fill
 M3 and M4, and the router reached such pins over jogs of up to 2.7 um on M2
 to M4, which the clock layer rule counts (run R5). The clock stage moves
 such cells by whole sites. The clearance alone did not remove the jogs (run
-R6), and the clock layer rule is not yet met.
+R6): the detailed router takes one layer range for every net and joins two
+clock cells that stand a micron or two apart on M2 to M4. A clock stage after
+the ECO therefore routes each clock net above the leaf level that has such a
+wire again, alone, with M2 to M4 closed to it outside a window of 0.85 um
+around each of its pins and with the windows of one net's pins cut apart,
+while every other net's wire is held unchanged (run R7).
 
 8 Power grid
 ============
