@@ -136,10 +136,11 @@ Open:
 - The twelve bench runs take 30 to 60 s of simulation together, over the
   40 s that signoff allows for them when the machine is loaded (54 s in
   run R6's sign-off).
-- CI time: the last landing took 34 minutes, past the aim of 30. The bench
-  branch (signoff's mutants alone 26 to 32 minutes) and the placement
-  branch (synthesis 17 to 23 minutes, global placement 13 to 16) each stand
-  near that.
+- CI time: the last landing's CI took 1,734 s (29 minutes), one before it
+  34 minutes, against the aim of 30; the bench branch (signoff's mutants
+  alone 26 to 32 minutes) and the placement branch (synthesis 17 to 23
+  minutes, global placement 13 to 16) each stand near that, so the aim is
+  met only some of the time.
 
 ### Sizing
 
