@@ -294,11 +294,13 @@ eco: route
 
 # Clock nets above the leaf level that the detailed router joined on M2 to M4
 # are routed again alone, with M2 to M4 closed to them outside their pins'
-# access windows (clock_route.tcl). The stage fails on any router violation
-# and on any change to another net's wire.
+# access windows (clock_route.tcl); at the pins of the nets listed in
+# clock_route_crowded.txt, the nets in the windows are routed again after
+# them. The stage fails on any router violation, on a freed net left without
+# a wire and on any change to a held net's wire.
 clock_route: eco
 	$(call run_stage,8_clock.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route_keep.txt,\
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route_crowded.txt,\
 	  timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/clock_route.tcl)
 
 final: clock_route

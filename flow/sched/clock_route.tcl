@@ -10,21 +10,33 @@
 # buffers or a clock gate and its first buffer).
 #
 # This stage reroutes each clock net above the leaf level that has a wire on
-# M1 to M4 away from its pins, in the routed database of the ECO stage:
+# M1 to M4 away from its pins, in the routed database of the ECO stage, in
+# rounds. In each round:
 #   1. every other net is made special for the session, with its wire's
 #      shapes as special wiring, so that the router keeps them as fixed
 #      shapes and routes only the chosen nets, and its route guides are set
 #      aside;
-#   2. temporary obstructions cover M2 to M4 around the chosen nets, with a
+#   2. at the pins listed in clock_route_crowded.txt, the other nets with
+#      wires on M1 to M4 within free_margin of the pin are freed: their wires
+#      are taken away for the first routing and routed again, around the new
+#      clock wires, in a second one;
+#   3. temporary obstructions cover M2 to M4 around the chosen nets, with a
 #      window around each of their pins (the pin's box grown by
 #      window_margin, less than the 1 um bound), and windows of two pins of
 #      one net are cut apart, so that the router can join two pins only
 #      over M5 to M7;
-#   3. the chosen nets' wires are destroyed and the detailed router routes
-#      them again, to zero violations, or the stage fails;
-#   4. obstructions, special wiring, flags and guides are taken back, every other
-#      net gets back a copy of its wire made before routing, and each is
-#      compared with its state before the stage.
+#   4. the chosen nets' wires are destroyed and the detailed router routes
+#      them again, to zero violations, or the stage fails; then, with the
+#      obstructions gone and the chosen nets held too, it routes the freed
+#      nets, to zero violations, or the stage fails;
+#   5. obstructions, special wiring, flags and guides are taken back, every
+#      held net gets back a copy of its wire made before routing, and each is
+#      compared with its state before the round.
+# A window of one net can open another net's obstructions where the two
+# stand close (run R7: a 0.10 um jog on M4 of a net through the window of a
+# neighbouring net's pin, 3 um from its own pins), so the nets that still
+# have wires off M5 to M7 after a round are routed again alone in the next,
+# up to max_rounds rounds.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/rules.tcl
@@ -50,6 +62,10 @@ set pin_clearance [expr {round(0.12 * $dbu)}]
 set region_margin [expr {round(2.0 * $dbu)}]
 set low_layers    {M2 M3 M4}
 set clock_low     5
+# Nets with a wire on M1 to M4 this close to a pin listed in
+# clock_route_crowded.txt are freed (the reach of a via stack from the pin up
+# to M5, with its spacing)
+set free_margin   [expr {round(0.40 * $dbu)}]
 
 # ==============================================================================
 # Nets above the leaf level and their pins
@@ -196,27 +212,34 @@ proc stray_points {net} {
   return $strays
 }
 
-# Nets left on their routes (clock_route_keep.txt, one name a line, # starts
-# a comment). A name that matches no clock net above the leaf level stops the
-# stage.
-set keep {}
-set plain_names [dict create]
-dict for {name net} $upper { dict set plain_names [string map {\\ ""} $name] $name }
-set handle [open [file join [file dirname [info script]] clock_route_keep.txt]]
+# Pins at which neighbouring nets are freed (clock_route_crowded.txt, one
+# instance/pin a line, # starts a comment), as pin name -> {net name, box}.
+# A name that matches no clock cell's pin on a clock net above the leaf level
+# stops the stage.
+set crowded [dict create]
+set plain_pins [dict create]
+dict for {name net} $upper {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![sched_clock_cell [$inst getMaster]]} continue
+    set plain [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    dict set plain_pins $plain [list $name [rect_box [$iterm getBBox]]]
+  }
+}
+set handle [open [file join [file dirname [info script]] clock_route_crowded.txt]]
 foreach line [split [read $handle] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  if {![dict exists $plain_names $line]} { error "clock_route_keep.txt: $line is no clock net above the leaf level" }
-  lappend keep [dict get $plain_names $line]
+  if {![dict exists $plain_pins $line]} { error "clock_route_crowded.txt: $line is no clock cell's pin on a clock net above the leaf level" }
+  dict set crowded $line [dict get $plain_pins $line]
 }
 close $handle
-puts "nets kept on their routes: [llength $keep]"
+puts "pins at which neighbouring nets are freed: [dict size $crowded]"
 
 proc chosen_nets {} {
-  global upper keep
+  global upper
   set chosen [dict create]
   dict for {name net} $upper {
-    if {$name in $keep} continue
     set strays [stray_points $net]
     if {[llength $strays] > 0} { dict set chosen $name $strays }
   }
@@ -300,14 +323,15 @@ proc wire_signature {net} {
   return "[llength $items] [zlib crc32 [join $items \n]]"
 }
 
-# The shapes of a net's wire as special wiring of the net: each segment as a
-# box (half its width, or its given extension, past each end), each patch as
-# its box and each via at its place, all of shape type STRIPE, which the
-# router reads with square ends. Returns the special wire.
-proc hold_as_special {net} {
-  global decoder tech
+# The shapes of a net's wire, as a list of
+#   {box LAYER x0 y0 x1 y1}   a segment, reaching half its width (or its
+#                             given extension) past each end, or a patch
+#   {via VIA x y}             a via at its place
+proc wire_items {net} {
+  global decoder
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+  if {$wire eq "NULL"} { return {} }
+  set items {}
   set patches {}
   set length [$wire length]
   for {set index 0} {$index < $length} {incr index} {
@@ -343,11 +367,11 @@ proc hold_as_special {net} {
         if {$x == $px} {
           set low  [expr {$y > $py ? $py - $start : $y - $end}]
           set high [expr {$y > $py ? $y + $end : $py + $start}]
-          odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high STRIPE
+          lappend items [list box $layer [expr {$x - $half}] $low [expr {$x + $half}] $high]
         } elseif {$y == $py} {
           set low  [expr {$x > $px ? $px - $start : $x - $end}]
           set high [expr {$x > $px ? $x + $end : $px + $start}]
-          odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] STRIPE
+          lappend items [list box $layer $low [expr {$y - $half}] $high [expr {$y + $half}]]
         } else {
           error "net [$net getName]: diagonal segment ($px $py) to ($x $y)"
         }
@@ -357,7 +381,7 @@ proc hold_as_special {net} {
     } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
       set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
       if {[llength $point] != 2} { error "net [$net getName]: via [$via getName] without a point" }
-      odb::dbSBox_create $swire $via {*}$point STRIPE
+      lappend items [list via $via {*}$point]
       set bottom [$via getBottomLayer]
       set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
       set half [expr {[$layer getWidth] / 2}]
@@ -367,80 +391,218 @@ proc hold_as_special {net} {
       if {$offset eq "" || [llength $point] != 2} { error "net [$net getName]: patch not read" }
       lassign $point px py
       lassign [lmap k {0 1 2 3} { $wire getData [expr {$offset + $k}] }] x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer [expr {$px + min($x0, $x1)}] [expr {$py + min($y0, $y1)}] \
-        [expr {$px + max($x0, $x1)}] [expr {$py + max($y0, $y1)}] STRIPE
+      lappend items [list box $layer [expr {$px + min($x0, $x1)}] [expr {$py + min($y0, $y1)}] \
+        [expr {$px + max($x0, $x1)}] [expr {$py + max($y0, $y1)}]]
+    }
+  }
+  return $items
+}
+
+# The shapes of a net's wire as special wiring of the net, all of shape type
+# STRIPE, which the router reads with square ends. Returns the special wire.
+proc hold_as_special {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item [wire_items $net] {
+    if {[lindex $item 0] eq "box"} {
+      lassign $item kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+    } else {
+      lassign $item kind via x y
+      odb::dbSBox_create $swire $via $x $y STRIPE
     }
   }
   return $swire
 }
 
-if {[dict size $chosen] > 0} {
+# Length of a net's wire: the long side of each of its boxes
+proc wire_length {net} {
+  set length 0
+  foreach item [wire_items $net] {
+    if {[lindex $item 0] ne "box"} continue
+    lassign $item kind layer x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
 
-  # ----------------------------------------------------------------------------
-  # Other nets held: special for the session, guides set aside
-  # ----------------------------------------------------------------------------
+# Boxes of a net's wire on M1 to M4: segments, patches and the boxes of its
+# vias on those layers
+proc low_boxes {net} {
+  global clock_low
+  set boxes {}
+  foreach item [wire_items $net] {
+    if {[lindex $item 0] eq "box"} {
+      lassign $item kind layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] < $clock_low} { lappend boxes [list $x0 $y0 $x1 $y1] }
+    } else {
+      lassign $item kind via x y
+      foreach box [via_low_boxes $via] {
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  return $boxes
+}
 
-  set held {}
-  set signatures [dict create]
+# ==============================================================================
+# Nets held, freed and given back
+# ==============================================================================
+
+# Route guides of a net, destroyed and returned as a list
+proc guides_aside {net} {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  return $saved
+}
+
+proc guides_back {net saved} {
+  foreach s $saved {
+    lassign $s layer via x0 y0 x1 y1 congested jumper term
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
+# A held net: special for the session, with its wire as special wiring, its
+# guides set aside. The router reads only the special wiring of a special
+# net, so the net's wire is given to it as special wiring for the session
+# (run R7's first sign-off: with the regular wire alone, the rerouted clock
+# nets ran through other nets' wires, 33 shorts). On writing back the router
+# keeps no regular wire on a special net (trial on run R6's database: the
+# wires of all 85,929 held nets were gone), so a copy, attached to no net, is
+# put back afterwards.
+proc hold {net} {
+  global block
+  set saved [guides_aside $net]
+  set copy NULL
+  set swire NULL
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    set swire [hold_as_special $net]
+  }
+  $net setSpecial
+  return [list $net $saved $copy $swire]
+}
+
+proc release {entry} {
+  lassign $entry net saved copy swire
+  if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$copy ne "NULL"} { $copy attach $net }
+  guides_back $net $saved
+}
+
+# A freed net: its wire destroyed, special without special wiring while the
+# chosen nets are routed, so that the router does not see it
+proc hide {net} {
+  set saved [guides_aside $net]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net setSpecial
+  return [list $net $saved]
+}
+
+proc show {entry} {
+  lassign $entry net saved
+  $net clearSpecial
+  guides_back $net $saved
+}
+
+# Nets other than the clock nets above the leaf level with a wire on M1 to
+# M4 within free_margin of one of the given pin boxes
+proc neighbours {boxes} {
+  global block upper free_margin
+  set zones [lmap box $boxes { grown $box $free_margin }]
+  set found [dict create]
+  if {[llength $zones] == 0} { return $found }
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[dict exists $chosen [$net getName]]} continue
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $upper $name]} continue
+    foreach box [low_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      set hit 0
+      foreach zone $zones {
+        lassign $zone zx0 zy0 zx1 zy1
+        if {$x0 < $zx1 && $x1 > $zx0 && $y0 < $zy1 && $y1 > $zy0} { set hit 1; break }
+      }
+      if {$hit} { dict set found $name $net; break }
     }
-    # The router reads only the special wiring of a special net, so the
-    # net's wire is given to it as special wiring for the session (run R7's
-    # first sign-off: with the regular wire alone, the rerouted clock nets
-    # ran through other nets' wires, 33 shorts). On writing back the router
-    # keeps no regular wire on a special net (trial on run R6's database:
-    # the wires of all 85,929 held nets were gone), so a copy, attached to
-    # no net, is put back afterwards.
-    set copy NULL
-    set swire NULL
-    if {[$net getWire] ne "NULL"} {
-      set copy [odb::dbWire_create $block]
-      $copy append [$net getWire]
-      set swire [hold_as_special $net]
+  }
+  return $found
+}
+
+# ==============================================================================
+# Obstructions on M2 to M4 with windows at the pins
+# ==============================================================================
+
+# Facing edges of two windows of one net: low_pin_edge and high_pin_edge are
+# the facing edges of the two pins, low_edge and high_edge those of their
+# windows. Returns the new window edges, or the old ones when the pins stand
+# too close to cut between them.
+proc split_windows {low_pin_edge high_pin_edge low_edge high_edge} {
+  global window_gap pin_clearance joined_windows
+  set mid [expr {($low_pin_edge + $high_pin_edge) / 2}]
+  set low  [expr {max($mid - $window_gap / 2, $low_pin_edge + $pin_clearance)}]
+  set high [expr {min($mid + $window_gap / 2, $high_pin_edge - $pin_clearance)}]
+  if {$low >= $high} {
+    incr joined_windows
+    return [list $low_edge $high_edge]
+  }
+  return [list [expr {min($low_edge, $low)}] [expr {max($high_edge, $high)}]]
+}
+
+# A region less the windows, as upright slabs cut into boxes
+proc region_boxes {region windows} {
+  lassign $region rx0 ry0 rx1 ry1
+  set inside {}
+  set xs [list $rx0 $rx1]
+  foreach w $windows {
+    lassign $w x0 y0 x1 y1
+    if {$x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} continue
+    lappend inside $w
+    if {$x0 > $rx0} { lappend xs $x0 }
+    if {$x1 < $rx1} { lappend xs $x1 }
+  }
+  set xs [lsort -integer -unique $xs]
+  set boxes {}
+  for {set k 0} {$k < [llength $xs] - 1} {incr k} {
+    set xa [lindex $xs $k]
+    set xb [lindex $xs [expr {$k + 1}]]
+    set spans {}
+    foreach w $inside {
+      lassign $w x0 y0 x1 y1
+      if {$x1 <= $xa || $x0 >= $xb} continue
+      lappend spans [list [expr {max($y0, $ry0)}] [expr {min($y1, $ry1)}]]
     }
-    lappend held [list $net $saved $copy $swire]
-    dict set signatures [$net getName] [wire_signature $net]
-    $net setSpecial
+    set y $ry0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span s0 s1
+      if {$s0 > $y} { lappend boxes [list $xa $y $xb $s0] }
+      set y [expr {max($y, $s1)}]
+    }
+    if {$y < $ry1} { lappend boxes [list $xa $y $xb $ry1] }
   }
-  set special_boxes 0
-  foreach entry $held {
-    set swire [lindex $entry 3]
-    if {$swire ne "NULL"} { incr special_boxes [llength [$swire getWires]] }
-  }
-  puts "nets held: [llength $held], their wires as $special_boxes special shapes"
+  return $boxes
+}
 
-  # ----------------------------------------------------------------------------
-  # Obstructions on M2 to M4 with windows at the pins
-  # ----------------------------------------------------------------------------
-
-  # Facing edges of two windows of one net: low_pin_edge and high_pin_edge are
-  # the facing edges of the two pins, low_edge and high_edge those of their
-  # windows. Returns the new window edges, or the old ones when the pins stand
-  # too close to cut between them.
+# Obstructions for the chosen nets; returns them
+proc obstruct {chosen} {
+  global block tech window_margin region_margin pin_clearance low_layers joined_windows report
   set joined_windows 0
-  proc split_windows {low_pin_edge high_pin_edge low_edge high_edge} {
-    global window_gap pin_clearance joined_windows
-    set mid [expr {($low_pin_edge + $high_pin_edge) / 2}]
-    set low  [expr {max($mid - $window_gap / 2, $low_pin_edge + $pin_clearance)}]
-    set high [expr {min($mid + $window_gap / 2, $high_pin_edge - $pin_clearance)}]
-    if {$low >= $high} {
-      incr joined_windows
-      return [list $low_edge $high_edge]
-    }
-    return [list [expr {min($low_edge, $low)}] [expr {max($high_edge, $high)}]]
-  }
-
-  # Windows: each pin of a chosen net grown by window_margin. Two windows of one
-  # net that overlap are cut apart across the axis along which their pins stand
-  # further apart, with window_gap between them.
+  # Windows: each pin of a chosen net grown by window_margin. Two windows of
+  # one net that overlap are cut apart across the axis along which their
+  # pins stand further apart, with window_gap between them.
   set windows {}
   set regions {}
   set strips {}
@@ -468,9 +630,9 @@ if {[dict size $chosen] > 0} {
         # The cut runs midway between the facing pin edges, across the axis
         # along which the pins stand further apart, and keeps pin_clearance
         # from each pin, since the access via's landing on M2 reaches past
-        # the pin (trial on run R6's database: a window cut 0.05 um from a pin left a
-        # spacing violation to the obstruction that no pass could remove).
-        # Pins too close for both leave their windows joined.
+        # the pin (trial on run R6's database: a window cut 0.05 um from a
+        # pin left a spacing violation to the obstruction that no pass could
+        # remove). Pins too close for both leave their windows joined.
         if {abs($acx - $bcx) >= abs($acy - $bcy)} {
           if {$acx <= $bcx} {
             lassign [split_windows [lindex $pa 2] [lindex $pb 0] $ax1 $bx0] ax1 bx0
@@ -515,40 +677,6 @@ if {[dict size $chosen] > 0} {
       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] $region_margin]
   }
 
-  # A region less the windows, as upright slabs cut into boxes
-  proc region_boxes {region windows} {
-    lassign $region rx0 ry0 rx1 ry1
-    set inside {}
-    set xs [list $rx0 $rx1]
-    foreach w $windows {
-      lassign $w x0 y0 x1 y1
-      if {$x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} continue
-      lappend inside $w
-      if {$x0 > $rx0} { lappend xs $x0 }
-      if {$x1 < $rx1} { lappend xs $x1 }
-    }
-    set xs [lsort -integer -unique $xs]
-    set boxes {}
-    for {set k 0} {$k < [llength $xs] - 1} {incr k} {
-      set xa [lindex $xs $k]
-      set xb [lindex $xs [expr {$k + 1}]]
-      set spans {}
-      foreach w $inside {
-        lassign $w x0 y0 x1 y1
-        if {$x1 <= $xa || $x0 >= $xb} continue
-        lappend spans [list [expr {max($y0, $ry0)}] [expr {min($y1, $ry1)}]]
-      }
-      set y $ry0
-      foreach span [lsort -integer -index 0 $spans] {
-        lassign $span s0 s1
-        if {$s0 > $y} { lappend boxes [list $xa $y $xb $s0] }
-        set y [expr {max($y, $s1)}]
-      }
-      if {$y < $ry1} { lappend boxes [list $xa $y $xb $ry1] }
-    }
-    return $boxes
-  }
-
   set die [rect_box [$block getDieArea]]
   set obstructions {}
   foreach region $regions {
@@ -587,31 +715,23 @@ if {[dict size $chosen] > 0} {
     }
   }
   puts "windows: [llength $windows], pairs left joined: $joined_windows, strips: [llength $strips], left open: $open_strips, temporary obstructions: [llength $obstructions]"
-  puts $report "windows at pins: [llength $windows], pairs of one net too close to cut apart: $joined_windows"
-  puts $report "strips between cut windows: [llength $strips], left open at short pins: $open_strips"
-  puts $report "temporary obstructions on [join $low_layers {, }]: [llength $obstructions]"
+  puts $report "  windows at pins: [llength $windows], pairs of one net too close to cut apart: $joined_windows"
+  puts $report "  strips between cut windows: [llength $strips], left open at short pins: $open_strips"
+  puts $report "  temporary obstructions on [join $low_layers {, }]: [llength $obstructions]"
+  return $obstructions
+}
 
-  # ----------------------------------------------------------------------------
-  # Routing
-  # ----------------------------------------------------------------------------
+# ==============================================================================
+# Routing
+# ==============================================================================
 
-  # CLOCK_ROUTE_DRY stops here, for a look at the windows and obstructions
-  if {[info exists ::env(CLOCK_ROUTE_DRY)]} {
-    write_db $build_dir/8_clock_dry.odb
-    close $report
-    exit 0
-  }
-
-  dict for {name strays} $chosen {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-
-  # The pin access points stored by the earlier routing are cleared, so that
-  # the router computes them afresh for every instance. With the held nets
-  # special, the router routed clean and then crashed writing the stored
-  # points back (trial on run R6's database: signal 11 in
-  # dbITerm::setAccessPoint). No shape changes with this.
+# The pin access points stored by the earlier routing are cleared before
+# each routing, so that the router computes them afresh for every instance.
+# With the held nets special, the router routed clean and then crashed
+# writing the stored points back (trial on run R6's database: signal 11 in
+# dbITerm::setAccessPoint). No shape changes with this.
+proc clear_access_points {} {
+  global block
   set slots 0
   foreach inst [$block getInsts] {
     set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
@@ -632,72 +752,119 @@ if {[dict size $chosen] > 0} {
     incr cleared
   }
   puts "stored access points cleared: $slots slots of [dict size $masters] masters, $cleared of the block's pins"
+}
 
+# One routing of the non-special nets; returns the router's violations
+proc route_step {label} {
+  global report_dir report
+  clear_access_points
   set start [clock seconds]
-  detailed_route -output_drc $report_dir/clock_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+  detailed_route -output_drc $report_dir/clock_route_${label}_drc.rpt -drc_report_iter_step 1 -verbose 1
   set violations [detailed_route_num_drvs]
   set seconds [expr {[clock seconds] - $start}]
-  puts "router violations: $violations in $seconds s"
-  puts $report "router violations: $violations in $seconds s"
+  puts "routing $label: $violations violations in $seconds s"
+  puts $report "  routing $label: $violations violations in $seconds s"
+  flush $report
+  return $violations
+}
 
-  # ----------------------------------------------------------------------------
-  # Obstructions, special flags and guides taken back
-  # ----------------------------------------------------------------------------
-
-  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-  set restored 0
-  set changed {}
-  foreach entry $held {
-    lassign $entry net saved copy swire
-    if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {$copy ne "NULL"} { $copy attach $net }
-    foreach s $saved {
-      lassign $s layer via x0 y0 x1 y1 congested jumper term
-      set rect [odb::Rect]
-      $rect init $x0 $y0 $x1 $y1
-      set guide [odb::dbGuide_create $net $layer $via $rect $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-      incr restored
-    }
-    if {[wire_signature $net] ne [dict get $signatures [$net getName]]} { lappend changed [$net getName] }
+set max_rounds 3
+set round 0
+while {[dict size $chosen] > 0 && $round < $max_rounds} {
+  incr round
+  set zones {}
+  dict for {pin entry} $crowded {
+    lassign $entry name box
+    if {[dict exists $chosen $name]} { lappend zones $box }
   }
-  puts "guides restored: $restored"
-  puts $report "other nets whose wire changed: [llength $changed]"
-  foreach name [lrange $changed 0 19] { puts $report "  $name" }
+  set freed [neighbours $zones]
+  puts "round $round: [dict size $chosen] nets to route; at [llength $zones] pins of them, [dict size $freed] neighbouring nets freed"
+  puts $report "round $round: [dict size $chosen] nets to route; at [llength $zones] pins of them, [dict size $freed] neighbouring nets freed"
+
+  # Other nets held or freed
+  set held {}
+  set hidden {}
+  set signatures [dict create]
+  set freed_length 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $chosen $name]} continue
+    if {[dict exists $freed $name]} {
+      incr freed_length [wire_length $net]
+      lappend hidden [hide $net]
+      continue
+    }
+    dict set signatures $name [wire_signature $net]
+    lappend held [hold $net]
+  }
+  puts "nets held: [llength $held], freed: [llength $hidden]"
+
+  set obstructions [obstruct $chosen]
+
+  # CLOCK_ROUTE_DRY stops here, for a look at the windows and obstructions
+  if {[info exists ::env(CLOCK_ROUTE_DRY)]} {
+    write_db $build_dir/8_clock_dry.odb
+    close $report
+    exit 0
+  }
+
+  dict for {name strays} $chosen {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set violations [route_step "${round}a"]
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+
+  # The freed nets, routed around the new clock wires with the chosen nets
+  # held as well
+  set unrouted {}
+  if {$violations == 0 && [llength $hidden] > 0} {
+    dict for {name strays} $chosen { lappend held [hold [$block findNet $name]] }
+    foreach entry $hidden { show $entry }
+    set hidden {}
+    set violations [route_step "${round}b"]
+    set rerouted_length 0
+    dict for {name net} $freed {
+      if {[$net getWire] eq "NULL"} { lappend unrouted $name; continue }
+      incr rerouted_length [wire_length $net]
+    }
+    puts $report "  freed nets' wire length (long sides of the boxes): [format %.1f [expr {$freed_length / 1000.0}]] um before, [format %.1f [expr {$rerouted_length / 1000.0}]] um after, [llength $unrouted] without a wire"
+  }
+
+  # Flags, special wiring and guides taken back
+  foreach entry $hidden { show $entry }
+  foreach entry $held { release $entry }
+  set changed {}
+  dict for {name signature} $signatures {
+    if {[wire_signature [$block findNet $name]] ne $signature} { lappend changed $name }
+  }
+  puts $report "  held nets whose wire changed: [llength $changed]"
+  foreach name [lrange $changed 0 19] { puts $report "    $name" }
 
   # A failed stage leaves its database for a look, under another name
-  if {$violations > 0 || [llength $changed] > 0} {
+  if {$violations > 0 || [llength $changed] > 0 || [llength $unrouted] > 0} {
     write_db $build_dir/8_clock_failed.odb
-  }
-  if {$violations > 0} {
     close $report
-    error "detailed routing of the clock nets left $violations violations"
+    if {$violations > 0} { error "round $round of the clock stage left $violations router violations" }
+    if {[llength $unrouted] > 0} { error "round $round left [llength $unrouted] freed nets without a wire" }
+    error "[llength $changed] held nets had their wires changed in round $round"
   }
-  if {[llength $changed] > 0} {
-    close $report
-    error "[llength $changed] nets outside the stage had their wires changed"
+
+  set chosen [chosen_nets]
+  puts $report "  nets with wires on M1 to M4 outside the pin access bound after round $round: [dict size $chosen]"
+  dict for {name strays} $chosen {
+    puts $report "    $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
   }
+  flush $report
 }
 
 # ==============================================================================
 # Result
 # ==============================================================================
 
-set after [chosen_nets]
-set kept_strays 0
-foreach name $keep {
-  set strays [stray_points [dict get $upper $name]]
-  puts $report "kept on its route: $name, [llength $strays] shapes outside the bound"
-  incr kept_strays [llength $strays]
-}
-puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $after] routed here, [llength $keep] kept ($kept_strays shapes)"
-dict for {name strays} $after {
-  puts $report "  $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
-}
+puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $chosen]"
 close $report
-puts "nets still off M5 to M7 after the stage: [dict size $after]"
+puts "nets still off M5 to M7 after the stage: [dict size $chosen]"
 
 sched_save 8_clock
