@@ -300,8 +300,9 @@ eco: route
 # a wire and on any change to a held net's wire.
 clock_route: eco
 	$(call run_stage,8_clock.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) $(FUNC_SDC) \
-	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route_crowded.txt,\
-	  timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/sched/clock_route.tcl)
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route.sh \
+	  flow/sched/clock_route_crowded.txt,\
+	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/clock_route.sh "$(OPENROAD)")
 
 final: clock_route
 	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\

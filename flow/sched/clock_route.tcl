@@ -26,9 +26,9 @@
 #      one net are cut apart, so that the router can join two pins only
 #      over M5 to M7;
 #   4. the chosen nets' wires are destroyed and the detailed router routes
-#      them again, to zero violations, or the stage fails; then, with the
-#      obstructions gone and the chosen nets held too, it routes the freed
-#      nets, to zero violations, or the stage fails;
+#      them again, to zero violations, or the stage fails; then, in a process
+#      of its own, with the obstructions gone and every other net held, it
+#      routes the freed nets, to zero violations, or the stage fails;
 #   5. obstructions, special wiring, flags and guides are taken back, every
 #      held net gets back a copy of its wire made before routing, and each is
 #      compared with its state before the round.
@@ -42,7 +42,22 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/rules.tcl
 source [file join [file dirname [info script]] clock_cells.tcl]
 
-sched_load 8_eco
+# One step of the stage in each OpenROAD process (clock_route.sh), since
+# the detailed router reads the design only at its first call in a session
+# (run R8's first clock stage: the second call found the freed nets still
+# special and stopped with DRT-0218 on each). CLOCK_ROUTE_STEP is
+#   route  choose the nets off M5 to M7 and route them, with the nets at
+#          the listed crowded pins freed (left unrouted, listed in
+#          clock_route_freed.txt); with none chosen, or in the round after
+#          max_rounds, save 8_clock instead
+#   freed  route the freed nets of the step before, with every other net held
+# CLOCK_ROUTE_IN and CLOCK_ROUTE_OUT name the databases read and written,
+# CLOCK_ROUTE_ROUND the round. The step writes its outcome to
+# clock_route_status.txt: done, or the number of freed nets.
+set step      $::env(CLOCK_ROUTE_STEP)
+set round     $::env(CLOCK_ROUTE_ROUND)
+set max_rounds 3
+sched_load $::env(CLOCK_ROUTE_IN)
 rules_routing_layers
 set ::clock_tree_built 1
 sched_read_sdc $::env(FUNC_SDC)
@@ -246,15 +261,10 @@ proc chosen_nets {} {
   return $chosen
 }
 
-set chosen [chosen_nets]
-set report [open $report_dir/clock_route.txt w]
-puts $report "clock nets above the leaf level: [dict size $upper]"
-puts $report "nets with wires on M1 to M4 outside the pin access bound before the stage: [dict size $chosen]"
-dict for {name strays} $chosen {
-  puts $report "  $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
-}
-flush $report
-puts "nets to reroute: [dict size $chosen]"
+set report [open $report_dir/clock_route.txt a]
+set status_file $build_dir/clock_route_status.txt
+set freed_file  $build_dir/clock_route_freed.txt
+file delete -force $status_file
 
 # ==============================================================================
 # Wires of the other nets, for the comparison at the end
@@ -768,10 +778,60 @@ proc route_step {label} {
   return $violations
 }
 
-set max_rounds 3
-set round 0
-while {[dict size $chosen] > 0 && $round < $max_rounds} {
-  incr round
+# Held nets given back and compared with their signatures; returns the
+# names of those whose wire changed
+proc give_back {held signatures} {
+  global block report
+  foreach entry $held { release $entry }
+  set changed {}
+  dict for {name signature} $signatures {
+    if {[wire_signature [$block findNet $name]] ne $signature} { lappend changed $name }
+  }
+  puts $report "  held nets whose wire changed: [llength $changed]"
+  foreach name [lrange $changed 0 19] { puts $report "    $name" }
+  return $changed
+}
+
+# A failed step leaves its database for a look, under another name
+proc fail {message} {
+  global build_dir report
+  write_db $build_dir/8_clock_failed.odb
+  close $report
+  error $message
+}
+
+proc write_status {text} {
+  global status_file
+  set handle [open $status_file w]
+  puts $handle $text
+  close $handle
+}
+
+if {$step eq "route"} {
+  set chosen [chosen_nets]
+  if {$round == 1} {
+    puts $report "clock nets above the leaf level: [dict size $upper]"
+    puts $report "nets with wires on M1 to M4 outside the pin access bound before the stage: [dict size $chosen]"
+    dict for {name strays} $chosen {
+      puts $report "  $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
+    }
+  } else {
+    puts $report "nets with wires on M1 to M4 outside the pin access bound after round [expr {$round - 1}]: [dict size $chosen]"
+    dict for {name strays} $chosen {
+      puts $report "  $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
+    }
+  }
+  flush $report
+
+  if {[dict size $chosen] == 0 || $round > $max_rounds} {
+    puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $chosen]"
+    close $report
+    puts "nets still off M5 to M7 after the stage: [dict size $chosen]"
+    sched_save 8_clock
+    write_status done
+    exit 0
+  }
+
   set zones {}
   dict for {pin entry} $crowded {
     lassign $entry name box
@@ -799,6 +859,9 @@ while {[dict size $chosen] > 0 && $round < $max_rounds} {
     lappend held [hold $net]
   }
   puts "nets held: [llength $held], freed: [llength $hidden]"
+  if {[llength $hidden] > 0} {
+    puts $report "  freed nets' wire length (long sides of the boxes): [format %.1f [expr {$freed_length / 1000.0}]] um before"
+  }
 
   set obstructions [obstruct $chosen]
 
@@ -806,6 +869,7 @@ while {[dict size $chosen] > 0 && $round < $max_rounds} {
   if {[info exists ::env(CLOCK_ROUTE_DRY)]} {
     write_db $build_dir/8_clock_dry.odb
     close $report
+    write_status dry
     exit 0
   }
 
@@ -816,55 +880,56 @@ while {[dict size $chosen] > 0 && $round < $max_rounds} {
   set violations [route_step "${round}a"]
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
-  # The freed nets, routed around the new clock wires with the chosen nets
-  # held as well
-  set unrouted {}
-  if {$violations == 0 && [llength $hidden] > 0} {
-    dict for {name strays} $chosen { lappend held [hold [$block findNet $name]] }
-    foreach entry $hidden { show $entry }
-    set hidden {}
-    set violations [route_step "${round}b"]
-    set rerouted_length 0
-    dict for {name net} $freed {
-      if {[$net getWire] eq "NULL"} { lappend unrouted $name; continue }
-      incr rerouted_length [wire_length $net]
-    }
-    puts $report "  freed nets' wire length (long sides of the boxes): [format %.1f [expr {$freed_length / 1000.0}]] um before, [format %.1f [expr {$rerouted_length / 1000.0}]] um after, [llength $unrouted] without a wire"
-  }
-
-  # Flags, special wiring and guides taken back
+  # Freed nets stay without a wire, their guides back, for the next step
   foreach entry $hidden { show $entry }
-  foreach entry $held { release $entry }
-  set changed {}
-  dict for {name signature} $signatures {
-    if {[wire_signature [$block findNet $name]] ne $signature} { lappend changed $name }
-  }
-  puts $report "  held nets whose wire changed: [llength $changed]"
-  foreach name [lrange $changed 0 19] { puts $report "    $name" }
+  set handle [open $freed_file w]
+  dict for {name net} $freed { puts $handle $name }
+  close $handle
+  set changed [give_back $held $signatures]
+  if {$violations > 0} { fail "round $round of the clock stage left $violations router violations" }
+  if {[llength $changed] > 0} { fail "[llength $changed] held nets had their wires changed in round $round" }
+  sched_save $::env(CLOCK_ROUTE_OUT)
+  write_status [dict size $freed]
+  close $report
 
-  # A failed stage leaves its database for a look, under another name
-  if {$violations > 0 || [llength $changed] > 0 || [llength $unrouted] > 0} {
-    write_db $build_dir/8_clock_failed.odb
-    close $report
-    if {$violations > 0} { error "round $round of the clock stage left $violations router violations" }
-    if {[llength $unrouted] > 0} { error "round $round left [llength $unrouted] freed nets without a wire" }
-    error "[llength $changed] held nets had their wires changed in round $round"
+} elseif {$step eq "freed"} {
+  # The freed nets, routed around the new clock wires with every other net
+  # held
+  set freed [dict create]
+  set handle [open $freed_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "clock_route_freed.txt: no net $name" }
+    if {[$net getWire] ne "NULL"} { error "freed net $name has a wire before its routing" }
+    dict set freed $name $net
   }
+  close $handle
+  set held {}
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $freed $name]} continue
+    dict set signatures $name [wire_signature $net]
+    lappend held [hold $net]
+  }
+  puts "nets held: [llength $held], freed nets to route: [dict size $freed]"
+  set violations [route_step "${round}b"]
+  set unrouted {}
+  set rerouted_length 0
+  dict for {name net} $freed {
+    if {[$net getWire] eq "NULL"} { lappend unrouted $name; continue }
+    incr rerouted_length [wire_length $net]
+  }
+  puts $report "  freed nets' wire length (long sides of the boxes): [format %.1f [expr {$rerouted_length / 1000.0}]] um after, [llength $unrouted] without a wire"
+  set changed [give_back $held $signatures]
+  if {$violations > 0} { fail "the freed nets of round $round left $violations router violations" }
+  if {[llength $unrouted] > 0} { fail "round $round left [llength $unrouted] freed nets without a wire" }
+  if {[llength $changed] > 0} { fail "[llength $changed] held nets had their wires changed in round $round" }
+  sched_save $::env(CLOCK_ROUTE_OUT)
+  write_status 0
+  close $report
 
-  set chosen [chosen_nets]
-  puts $report "  nets with wires on M1 to M4 outside the pin access bound after round $round: [dict size $chosen]"
-  dict for {name strays} $chosen {
-    puts $report "    $name: [llength $strays] ([join [lrange $strays 0 2] {; }])"
-  }
-  flush $report
+} else {
+  error "CLOCK_ROUTE_STEP must be route or freed, not $step"
 }
-
-# ==============================================================================
-# Result
-# ==============================================================================
-
-puts $report "nets with wires on M1 to M4 outside the pin access bound after the stage: [dict size $chosen]"
-close $report
-puts "nets still off M5 to M7 after the stage: [dict size $chosen]"
-
-sched_save 8_clock
