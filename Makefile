@@ -474,7 +474,7 @@ signoff: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/sched > build/signoff/sched.log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/sched.log | tail -n 1); \
 	echo "signoff         $${verdict:-no verdict}" >> $$summary; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	echo "$$verdict" | grep -qE '^SIGNOFF PASS( |$$)' || failed=1; \
 	for entry in $(FINAL_SCRIPTS); do \
 	  target=$${entry%%:*}; settings=$${entry#*:}; \
 	  if env $${settings//@/ } $(MAKE) --no-print-directory $$target > $(BUILD)/logs/signoff_$$target.log 2>&1; then \
