@@ -52,7 +52,7 @@ B2    An event update in one cycle (register, decode, 128-to-1 read,        medi
                                                                                     cycles after the port register.
 B3    Clock nets above the leaf level end on M1 pins, so a literal clock    medium  Via stack and landing metal within 1.0 um of a clock    clock layer report on the
       layer report cannot reach zero.                                               cell pin count as pin access. Those nets are routed on  first routed database
-                                                                                    M5 to M7.                                               (run R7: 17 misses, open)
+                                                                                    M5 to M7.                                               (run R8: 0 misses)
 B4    fakeram_256x64 has 139 signal pins, so a literal padding report       low     The list is the standard cells with five or more        padding report on the
       fails the four abutted macros.                                                signal pins. Macros keep a 1 um halo.                   placed database
 B5    Skid buffer, write buffer, output queue, candidates and register      low     Flops estimated per unit. Tree, chains and outline are  first synthesis

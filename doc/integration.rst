@@ -13,12 +13,12 @@ ports, the register map and the reset windows are specified in "Send
 scheduler: ports and registers". These notes add what the chip needs to
 place, route, power and time the block.
 
-The block is not signed off yet. Run R7 (``make signoff`` from a clean
-checkout, after its ECO and clock stages) passes every check of the
-sign-off command, timing included, but misses the project's clock layer
-rule by 17 short wire pieces (run record "Run R7"). The views that ``make
-views`` builds (section 10) were built and checked from R7's final layout,
-which is not a signed-off one. Each figure below names the run that gave it.
+Run R8 (``make signoff`` from a clean checkout, after its ECO and clock
+stages) is the signed-off layout: the sign-off command gives SIGNOFF PASS
+and every script of the project passes on it, the product rule reports
+included (run record "Run R8"). The views that ``make views`` builds
+(section 10) were built and checked from R8's final layout. Each figure
+below names the run that gave it.
 
 1.1 Size
 --------
@@ -67,6 +67,8 @@ R6     extracted, final layout   SS      262.3  284.7  318.7  56.3
 R6     extracted, final layout   FF      164.4  184.6  218.0  53.6
 R7     extracted, final layout   SS      262.2  284.9  322.3  60.1
 R7     extracted, final layout   FF      164.3  184.7  221.4  57.1
+R8     extracted, final layout   SS      262.3  285.0  322.5  60.1
+R8     extracted, final layout   FF      164.4  184.8  221.5  57.1
 =====  ========================  ======  =====  =====  =====  =====
 
 The target is at most 350 ps with at most 80 ps of skew at SS. Run R3's
@@ -77,14 +79,16 @@ figures come from its final layout after the ECO stage, with the SRAM clock
 pins on the register tree (8,548 register and 8 macro clock pins). Run R7's
 come from its final layout after the clock stage, which routed 33 clock
 nets above the leaf level again on M5 to M7; the latest pin moved from
-318.7 to 322.3 ps.
+318.7 to 322.3 ps. Run R8's come from its final layout, whose clock stage
+routed 38 such nets and 262 neighbouring signal nets again.
 
 The port budgets of section 3 count from the mean arrival at the block's
 registers. The chip must therefore balance its clock at the clk pin so that
 this mean arrival lines up with the register clocks of the host interface and
-the packet engine. Run R7's final layout is the nearest to a signed-off one
-(mean late arrival 284.9 ps at SS, 184.7 ps at FF); the figure to balance to
-is the one of the signed-off layout, which does not exist yet.
+the packet engine. On run R8's signed-off layout the mean late arrival is
+285.0 ps at SS and 184.8 ps at FF (project's clock report), and the sign-off
+command's mean arrival at the port registers of clk is 265.3 ps at SS and
+172.7 ps at FF.
 clk_cfg has no insertion target, because the register port is synchronized
 inside the block.
 
@@ -245,8 +249,8 @@ South  scan_en, test_mode, scan_in, scan_out     M5     34    x = 3.708 to 106.2
 Each pin shape is 0.1 um deep at the outline and one minimum width wide
 (24 nm on M4 and M5, 32 nm on M6), on a track of the block's grid.
 
-R7's layout, from which the current views are built, has the pin plan
-above, as had R6's and E2's. Run R3's layout, from which earlier views were built, differed on two
+R8's layout, from which the current views are built, has the pin plan
+above, as had R7's, R6's and E2's. Run R3's layout, from which earlier views were built, differed on two
 points: its clk pin sat in the north-west corner (x = 5.772 um), and its
 clk_cfg pin was on M4 at y = 74.460 um.
 
@@ -329,7 +333,7 @@ spacing on each side). A chip wire over the block must therefore be of
 minimum width (32 nm) and centred on a reserved track, and it can change
 between M6 and M7 only where two reserved tracks cross. ``make check-views``
 found 0 of the 554 M6 and 0 of the 832 M7 reserved tracks blocked in the
-abstract of R7's final layout, and the block's reserved-track rule report
+abstract of R8's final layout, and the block's reserved-track rule report
 found no block wiring on them in the same layout. Chip signals are not planned on M8
 and M9 over the block, which hold its supply straps.
 
@@ -366,6 +370,8 @@ R6     every 5.38 um       1.66%   1.64%   signoff ir check on run R6's
 R7     every 5.38 um       1.66%   1.64%   signoff ir check on run R7's
                                            final layout after its clock
                                            stage, pass (53.8 mW)
+R8     every 5.38 um       1.66%   1.64%   signoff ir check on run R8's
+                                           final layout, pass (53.8 mW)
 =====  ==================  ======  ======  ==================================
 
 Run R3's sign-off gave 53.2 mW for the block, 43.4 mW of it in the macros,
@@ -378,9 +384,9 @@ which is also an estimate.
 ----------
 
 ``make views`` writes the views below from the final database into
-``build/sched/views``. They are currently built from run R7's final layout
-(after its clock stage), by the hand-off step of ``make signoff`` (376 s for
-the views, 306 s for their check).
+``build/sched/views``. They are currently built from run R8's final layout,
+by the hand-off step of ``make signoff`` (334 s for the views, 272 s for
+their check, attempt R8b).
 
 ================  ================================  ==========================================
 View              Files                             Content
@@ -429,12 +435,12 @@ group), each func SDC view against the func constraints on the block, and
 each SDC view read alone. ``make check-views-selftest`` feeds it two bad
 views (a pin moved by one track and an event setup arc 20 ps late), and
 passes only when the check fails each on the item changed. ``make signoff`` runs
-the views and their check together. The check passed on R7's final layout
+the views and their check together. The check passed on R8's final layout
 (53 items), with the results below; both bad views failed on their items
 when the self-test last ran, on E2's views.
 
 ========================  ===========================================================
-Item                      Result, R7
+Item                      Result, R8
 ========================  ===========================================================
 LEF size and pins         213.03 x 142.02 um, 304 signal pins, 0 differ
 LEF supply pins           91 M8 and M9 strap shapes, equal to the database
@@ -468,14 +474,10 @@ The views carry the following limits, which the chip must allow for.
 * The reset max-delay exceptions of section 3 are not carried by the models.
   The chip bounds its reset nets itself, or times them with the netlist and
   the SDC views.
-* R7's layout passes the sign-off command but misses the clock layer product
-  rule (17 short clock wire pieces on M2 to M4), so the block is not
-  signed off. Views built from it serve floorplanning and trial timing, not
-  chip sign-off.
 
 The optimism of the input checks, as the difference between the block's
 slack with 5% OCV and the model's, is listed below in ps, from ``make
-check-views`` on R7's final layout. The output checks agree with OCV as well.
+check-views`` on R8's final layout. The output checks agree with OCV as well.
 
 ==================  ========  =======  ========  =======
 Input group         Setup SS  Hold SS  Setup FF  Hold FF
@@ -484,5 +486,5 @@ Descriptor inputs   24.3      16.0     15.6      10.8
 Event inputs        18.4      17.2     11.6      10.7
 work_ready          32.2      17.1     20.3      11.3
 Register inputs     8.2       5.8      5.3       3.7
-Scan inputs (func)  18.2      12.5     12.1      4.1
+Scan inputs (func)  18.2      14.1     12.1      4.4
 ==================  ========  =======  ========  =======

@@ -417,7 +417,13 @@ clock cells that stand a micron or two apart on M2 to M4. A clock stage after
 the ECO therefore routes each clock net above the leaf level that has such a
 wire again, alone, with M2 to M4 closed to it outside a window of 0.85 um
 around each of its pins and with the windows of one net's pins cut apart,
-while every other net's wire is held unchanged (run R7).
+while every other net's wire is held unchanged (run R7). At eight listed
+pins where the fixed wires of neighbouring nets left no room for the via
+stack, those neighbours (the nets with wires on M1 to M4 within 0.4 um of
+the pin) are routed again after the clock nets, and a net whose
+obstructions another net's window opened is routed again alone in a second
+round; the final layout then has no clock wire above the leaf level off M5
+to M7 outside the pin access bound (run R8).
 
 8 Power grid
 ============

@@ -290,6 +290,12 @@ stand too close to cut their windows apart, where the join does not lie
 within the bound of one pin. The clock layer rule thus stays open with 17
 misses, 83 fewer than R6's.
 
+Correction, from run R8 (run record "Run R8", section 2): the jog does not
+lie between two pins of that net, whose nearest pins stand 3 um away, but
+in the window of another chosen net's pin (the output pin of the BUFx24 on
+the root net of the slot gate of group 12), which opened the obstructions
+of both nets there.
+
 The stage's own checks: the comparison of the held nets failed in trials T3
 and T4 on a real bad case (every held wire gone), and a name in
 ``clock_route_keep.txt`` that is no clock net above the leaf level stops
