@@ -7,7 +7,9 @@ file. E2, the ECO stage run on R5's routed layout, is recorded with run R6.
 R6's ECO stage, sign-off and the clock routing trials L1 to L4 on its
 databases are recorded in ``r6-eco-restarts-and-clock-joins.rst``; R7, which
 adds the clock stage on R6's ECO database, with its trials T1 to T6 and
-attempts R7a to R7c, in ``r7-clock-stage.rst``. Timing is at SS in func mode. Placement figures use estimated
+attempts R7a to R7c, in ``r7-clock-stage.rst``; R8, whose clock stage
+routes the nets at crowded clock pins with their neighbours freed, with its
+attempts R8a to R8c, in ``r8-crowded-pins.rst``. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
@@ -76,4 +78,7 @@ R7     eba4fe1     clock      +23.4     --        +4.1    --        0       85,2
                    extracted
 R7     eba4fe1     sign-off,  +26.9     0         +1.7    --        0       85,281     28,739.4
                    full, R7c
+R8     eba4fe1     sign-off,  +26.7     0         +1.7    --        0       85,281     28,739.4
+                   full, R8b
+                   and R8c
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

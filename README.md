@@ -10,44 +10,39 @@ completion) come from the receive path, and a register port on its own
 threshold. The block is implemented flat on ASAP7 with full scan, clock
 gating and the product manufacturability rules.
 
-![Routed layout of run R7 after its clock stage](runs/img/final-r7.png)
+![Routed layout of run R8, the signed-off layout](runs/img/final-r8.png)
 
 ## Status
 
-The block is **not signed off**, although the sign-off command passes.
-Run R7 is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean
-checkout (RTL eba4fe1; flow through the ECO stage as in run R6, whose
-databases the run kept because their inputs did not change; the new clock
-stage at f83dd60). On its final layout the sign-off command gives
-**SIGNOFF PASS**: 28 checks pass, the lock among them, and frozen,
-antenna, rebuilt, levels, faults and record are not applicable. Setup at
-SS holds with +26.9 ps, hold with +1.7 ps at FF (+8.3 at SS, +6.5 at TT),
-and every electrical limit, the static IR drop and DRC and LVS pass;
-`runs/signoff.csv` is recorded from this run.
+The block is **signed off** on the layout of run R8. Run R8 is
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout
+(RTL eba4fe1; flow through the ECO stage as in run R6, whose databases the
+run kept because their inputs did not change; the clock stage at 2329106,
+the target's verdict reading at 8cdb4c2). On its final layout the sign-off
+command gives **SIGNOFF PASS**: 28 checks pass, the lock among them, and
+frozen, antenna, rebuilt, levels, faults and record are not applicable.
+Setup at SS holds with +26.7 ps, hold with +1.7 ps at FF (+7.0 at TT, +6.6
+at SS), and every electrical limit, the static IR drop and DRC and LVS
+pass; `runs/signoff.csv` is recorded from this run. Every script of the
+project passes on the same layout, the product rule reports included: no
+clock wire above the leaf level off M5 to M7 outside the pin access bound,
+no block wire on a reserved track, padding on every listed instance.
 
-What keeps the block from being signed off is one of the specification's
-product rules, checked by the project's own rule report: 17 short wire
-pieces (10.5 um) of clock nets above the leaf level lie on M2 to M4. A new
-clock stage after the ECO (`flow/sched/clock_route.tcl`) routes each clock
-net above the leaf level that has such a wire again, alone, with M2 to M4
-closed to it outside a window at each of its pins and every other net's
-wire held fixed; it took run R6's 100 misses (68.4 um) on 37 nets down to
-17. Five nets stayed in router violations at crowded pins and are kept on
-their routes (`flow/sched/clock_route_keep.txt`, 14 of the misses), and
-one rerouted net keeps a 0.12 um jog on M4 between two pins too close to
-cut apart (3 shapes). The row stays in `signoff/pending`, `make signoff`
-ends failed on its rule report, and no release is made while a product
-rule is missed (run record "Run R7").
+R8's clock stage (`flow/sched/clock_route.tcl`, driven by
+`flow/sched/clock_route.sh`) routes each clock net above the leaf level that
+has a wire on M2 to M4 again, with M2 to M4 closed to it outside a window at
+each pin and every other net's wire held fixed; at eight crowded pins
+(`flow/sched/clock_route_crowded.txt`) the signal nets within 0.4 um are
+routed again after the clock nets, and a net left with a jog is routed
+again alone in a second round. It took R7's 17 clock layer misses to 0.
+R8 has three attempts: R8a stopped where the router, called twice in one
+session, kept its first design (DRT-0218 on 262 nets); R8b passed every
+check and script but `make` exited 1 on its own reading of the verdict
+line; R8c is the same run with that reading fixed (run record "Run R8").
 
-The project's scripts of `make signoff` on R7's final layout, run by `make`
-one after the other in 20 minutes: scan shift through all 16 chains, the
-four-state reset simulation, the clock report (insertion 322.3 ps, skew
-60.1 ps at SS), the floorplan check and the hand-off views with their check
-pass; the rule reports fail on the clock layer rule alone. R7 is the third
-attempt of that run: the first found 33 shorts where the clock stage had
-not shown the router the other nets' wires, and the second stopped with
-the router at 13 to 20 violations on the five nets now kept (run record
-"Run R7", sections 1 and 4).
+Release 1.0 needs the sign-off command's release run (`--release`) on this
+layout, in a run of its own after the recording one; it has not been made
+at this commit.
 
 The figures in the table name their run and commit; timing is func mode at
 SS unless named.
@@ -57,24 +52,24 @@ SS unless named.
 | Sends per 1000 cycles, two or more ready (1000) | 1000                                          | bench workload, eba4fe1 |
 | Sends per 1000 cycles, one context (500)        | 1000                                          | bench workload, eba4fe1 |
 | Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
-| Core clock 850 MHz, setup at SS with OCV        | +26.9 ps (worst: the grant loop, arbiter candidate to a context's occupancy), signoff slack check | R7, f83dd60 |
-| Hold at SS, TT and FF, 8 ps uncertainty         | +8.3 ps at SS, +6.5 at TT, +1.7 at FF (func and shift; worst a scan hop in the store), signoff slack check | R7, f83dd60 |
-| Slew, capacitance, fanout at every corner       | pass, signoff electrical check (13 of 13 items) | R7, f83dd60 |
+| Core clock 850 MHz, setup at SS with OCV        | +26.7 ps (worst: the grant loop, arbiter candidate to a context's occupancy), signoff slack check | R8, 8cdb4c2 |
+| Hold at SS, TT and FF, 8 ps uncertainty         | +6.6 ps at SS, +7.0 at TT, +1.7 at FF (func and shift; worst at FF a scan hop in the store, at SS a scan input), signoff slack check | R8, 8cdb4c2 |
+| Slew, capacitance, fanout at every corner       | pass, signoff electrical check (13 of 13 items) | R8, 8cdb4c2 |
 | Setup on global routes                          | -24.5 ps before and +41.1 ps after the repair on the routes (40 ps margin) | R6, 33d4af1 |
 | Setup and hold on the routed layout before the ECO | setup +25.2 ps; hold +4.3 ps at SS, -4.6 ps at FF (OpenROAD extraction) | R6, 0f6e637 |
-| Scan shift 100 MHz                              | setup +4,460 ps at SS, signoff slack check    | R7, f83dd60 |
-| SLVT at most 28% of cells                       | 2.01% (1,715 of 85,281 cells), rule report    | R7, f83dd60 |
-| Insertion delay 350 ps, skew 80 ps at SS        | 322.3 ps, skew 60.1 ps at SS; 221.4 / 57.1 ps at FF (project's clock report on the final layout's SPEF) | R7, f83dd60 |
-| Clock check of signoff                          | passes (16 of 16): port skew of clk 30.9 ps at SS (bound 58.8), mean arrival 265 ps; clock slew 54.2 ps at TT (limit 60) | R7, f83dd60 |
-| Static IR drop 3% per rail                      | 1.66% VDD, 1.64% VSS (signoff ir check), power 53.8 mW | R7, f83dd60 |
-| DRC and LVS                                     | DRC passes (no class beyond a stock block's; 25,113 markers in 17 stock rules, 66 of 330 windows); LVS passes (7 of 7 items) | R7, f83dd60 |
-| Sign-off, full (`make signoff`)                 | SIGNOFF PASS (28 checks, lock included; `runs/signoff.csv` recorded from it); `make signoff` still fails, on the project's clock layer rule report | R7, f83dd60 |
-| Rule reports (tracks, clock layers, padding)    | reserved tracks 0 misses, padding 0 misses on 24,409 instances; clock layers 17 shapes (10.5 um) off M5 to M7 (miss; 100 on R6's layout) | R7, f83dd60 |
-| Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255) | R7, f83dd60 |
+| Scan shift 100 MHz                              | setup +4,458 ps at SS, signoff slack check; all 16 chains shift through (project's scan shift simulation) | R8, 8cdb4c2 |
+| SLVT at most 28% of cells                       | 2.01% (1,715 of 85,281 cells), rule report    | R8, 8cdb4c2 |
+| Insertion delay 350 ps, skew 80 ps at SS        | 322.5 ps, skew 60.1 ps at SS; 221.5 / 57.1 ps at FF (project's clock report on the final layout's SPEF) | R8, 8cdb4c2 |
+| Clock check of signoff                          | passes (16 of 16): port skew of clk 30.9 ps at SS (bound 58.8), mean arrival 265.3 ps; clock slew 54.1 ps at TT (limit 60) | R8, 8cdb4c2 |
+| Static IR drop 3% per rail                      | 1.66% VDD, 1.64% VSS (signoff ir check), power 53.8 mW | R8, 8cdb4c2 |
+| DRC and LVS                                     | DRC passes (no class beyond a stock block's; 25,282 markers in 17 stock rules, 66 of 330 windows); LVS passes (7 of 7 items) | R8, 8cdb4c2 |
+| Sign-off, full (`make signoff`)                 | SIGNOFF PASS (28 checks, lock included; `runs/signoff.csv` recorded from it) and every project script passes; `make signoff` exit 0 (attempt R8c, 3,410 s with every stage kept) | R8, 8cdb4c2 |
+| Rule reports (tracks, clock layers, padding)    | reserved tracks 0 misses, clock layers 0 misses (267 nets above the leaf level), padding 0 misses on 24,409 instances | R8, 8cdb4c2 |
+| Outline 3:2 at 52% starting utilization         | 213.03 x 142.02 um (die_area_um2 30,254.5, goal at most 30,255) | R8, 8cdb4c2 |
 | About 48,000 cells                              | 82,681 synthesized (see sizing below), 85,281 on the final layout | R6, dead408 |
 | Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
-| Detailed routing without violations             | 0 after five passes, 1 h 34 min at 12 threads (34,586 after the first); ECO routing 0; clock stage 0 after nine passes | R6, 0f6e637 and 49751c6; R7, f83dd60 |
-| `make signoff` within six hours                 | about 5 h 46 min to GDS (4 h 53 min without two ECO restarts), 6 h 43 min with the sign-off command and the scripts (miss) | R6 stages to the ECO, R7 after it |
+| Detailed routing without violations             | 0 after five passes, 1 h 34 min at 12 threads (34,586 after the first); ECO routing 0; clock stage 0 in each of its three routings (nine, seven and one passes) | R6, 0f6e637 and 49751c6; R8, 2329106 |
+| `make signoff` within six hours                 | about 6 h 12 min to GDS (R6's stages to the ECO with two ECO restarts, R8's clock stage 41 min), 7 h 01 min with the sign-off command and the scripts (miss) | R6 stages to the ECO, R8 after it |
 
 ## Closed and open
 
@@ -91,56 +86,52 @@ clock tree stage balances the gated branches, the repair stage buffers
 calibrated derates ends without overflow, the repair on the global routes
 closes setup and hold there, detailed routing converges to zero violations
 without a pass cap, and the ECO stage closes hold and slew on the routed
-layout, and the clock stage routes 33 of the 38 clock nets that broke the
-clock layer rule again on M5 to M7 with every other wire unchanged. On run
-R7's final layout every check of the sign-off command passes (SIGNOFF PASS,
-28 checks), with setup, hold and the electrical limits met at every corner
-in both modes. The hand-off views (`make views`: GDS, LEF abstract with the
-reserved tracks open, Liberty at SS and FF, netlists, SPEF, stand-alone
-SDCs) are built from R7's final layout and their check (`make check-views`)
-passes on them (53 items, every port group of the models within 0.01 ps of
-the block); the integration notes follow the block as built. The project's own checks
-(scan shift through all 16 chains, the four-state reset simulation, the
-clock report, the rule reports, the floorplan check and the view check)
-each fail their bad case in `tests/cases/`.
+layout, and the clock stage routes the clock nets above the leaf level
+that broke the clock layer rule again on M5 to M7, with the nets at
+crowded pins routed again after them and every other wire unchanged. On
+run R8's final layout every check of the sign-off command passes (SIGNOFF
+PASS, 28 checks), with setup, hold and the electrical limits met at every
+corner in both modes, and every script of the project passes, the three
+product rule reports at zero. The hand-off views (`make views`: GDS, LEF
+abstract with the reserved tracks open, Liberty at SS and FF, netlists,
+SPEF, stand-alone SDCs) are built from R8's final layout and their check
+(`make check-views`) passes on them (53 items, every port group of the
+models within 0.01 ps of the block); the integration notes follow the block
+as built. The project's own checks (scan shift through all 16 chains, the
+four-state reset simulation, the clock report, the rule reports, the
+floorplan check and the view check) each fail their bad case in
+`tests/cases/`.
 
 Open:
 
-- Clock layer rule: 17 misses (10.5 um) on R7's final layout, against
-  100 on R6's. The detailed router takes one layer range for every net and
-  joins close clock cells on M2 to M4; the clock stage routes those nets
-  again with M2 to M4 closed to them outside windows at their pins. Five
-  nets (u_context.dynamic_clk[11] and [15], the root nets of config_clk[4]
-  and of the slot gates of groups 4 and 15) stayed in 13 to 20 router
-  violations after 18 passes, at pins whose windows the fixed wires of
-  their neighbours fill, and keep their routes (14 misses); one rerouted
-  net keeps a 0.12 um M4 jog between two pins too close to cut apart (3
-  shapes). Routing those nets with their neighbours free to move, or moving
-  the cells at those pins, is what is left to try (run record "Run R7",
-  sections 4 and 5).
-- `make signoff` therefore fails on its rule report, and the block is not
-  signed off; release 1.0 is not made.
-- Run time: the stages to GDS take about 5 h 46 min from a clean checkout
-  (run R6's stages to the ECO, 5 h 29 min with two DRT-1231 restarts, and
-  R7's clock stage, 16 min, and final stage, 2 min), and the sign-off
-  command (36 min) and the scripts (20 min) take 6 h 43 min in all, so a
-  full `make signoff` exceeds
-  the six hours aimed at. The ECO's routing is two full router passes of
-  about 15 minutes each even for 84 changed cells, and each DRT-1231 stop
-  sends it back to its start.
+- Run time: the stages to GDS take about 6 h 12 min from a clean checkout
+  (run R6's stages to the ECO, 5 h 29 min with two DRT-1231 restarts, R8's
+  clock stage, 41 min, and final stage, 2 min), and the sign-off command
+  (32 min) and the scripts (18 min) take 7 h 01 min in all, so a full
+  `make signoff` exceeds the six hours aimed at. The router's own passes
+  are the largest part (main routing 1 h 34 min, the ECO's two full passes
+  about 30 min, the clock stage's routings 26 min); what would cut the rest
+  is in run record "Run R8", section 7.
+- The clock stage's stops on remaining router violations and on a freed
+  net left without a wire have not been seen to fail on a bad case: every
+  routing since R7c ended at zero.
+- Hold at FF stands at +1.7 ps (a scan hop in the store, shift path), the
+  smallest margin of the sign-off. Flat timing of the chip can read hold
+  inside a block a few ps worse than the block alone, so the chip should
+  time this path flat.
 - The crowding over the centre of the context table is smaller but not
   gone: the arbiter's gathering of ready bits and broadcast of grants and
   the E1 read of the event path (finding R9 of the design review), with the
   broadcast of the status context number's low bits. The grant loop (27
-  cells) holds the worst setup path, now with 24.8 ps to spare.
-- The twelve bench runs take 30 to 60 s of simulation together, over the
-  40 s that signoff allows for them when the machine is loaded (54 s in
-  run R6's sign-off).
-- CI time: the last landing's CI took 1,734 s (29 minutes), one before it
-  34 minutes, against the aim of 30; the bench branch (signoff's mutants
-  alone 26 to 32 minutes) and the placement branch (synthesis 17 to 23
-  minutes, global placement 13 to 16) each stand near that, so the aim is
-  met only some of the time.
+  cells) holds the worst setup path, with 26.7 ps to spare.
+- The twelve bench runs take 30 to 60 s of simulation together, near the
+  40 s that signoff allows for them when the machine is loaded (48.6 s in
+  run R8's sign-off, whose bench check passed).
+- CI time: the last landing's CI took 1,617 s (27 minutes), ones before it
+  29 and 34 minutes, against the aim of 30; the bench branch (signoff's
+  mutants alone 26 to 32 minutes) and the placement branch (synthesis 17 to
+  23 minutes, global placement 13 to 16) each stand near that, so the aim
+  is met only some of the time.
 
 ### Sizing
 
@@ -168,7 +159,7 @@ also needs Rumur (Debian package `rumur`).
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
 | `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
-| `make route`, `make eco`, `make clock_route`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed (`CLOCK_ROUTE_DRY=1` stops before routing and saves the obstructions for a look); fill, final database, GDS and SPEF |
+| `make route`, `make eco`, `make clock_route`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed, and the nets at the crowded pins of `flow/sched/clock_route_crowded.txt` routed again after them, each routing in its own process (`flow/sched/clock_route.sh`; `CLOCK_ROUTE_DRY=1` stops before the first routing and saves the obstructions for a look); fill, final database, GDS and SPEF |
 | `make views`, `make check-views` | hand-off views from the final database (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check against the layout |
 | `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
 | `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
