@@ -17,8 +17,8 @@ Run R8 (``make signoff`` from a clean checkout, after its ECO and clock
 stages) is the signed-off layout: the sign-off command gives SIGNOFF PASS
 and every script of the project passes on it, the product rule reports
 included (run record "Run R8"). The views that ``make views`` builds
-(section 10) were built and checked from R8's final layout. Each figure
-below names the run that gave it.
+(section 10) were built and checked from R8's final layout, which release
+1.0 (commit d9ad9ec) carries. Each figure below names the run that gave it.
 
 1.1 Size
 --------

@@ -285,3 +285,23 @@ share; and the project's scripts (18 min) wait for the sign-off command
 side would save up to 18 minutes. The router's own time (main routing
 1 h 34 min, the ECO's two full passes about 30 min, the clock stage 26 min)
 is the largest part that none of these touch.
+
+8 Release run
+=============
+
+After R8c's record was committed (d9ad9ec), the clean clone was brought to
+that commit and the sign-off command ran once more on the same final
+layout, with ``--release`` and its own output folder (``signoff run
+signoff/sched.toml -j 12 --release --out build/signoff/release``), in
+2,222 s:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 779 s
+   PASS  drc          3 of 3 items passed, 1484 s
+   PASS  routing      5 of 5 items passed, 2014 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives release true. This is release 1.0.
+

@@ -81,4 +81,6 @@ R7     eba4fe1     sign-off,  +26.9     0         +1.7    --        0       85,2
 R8     eba4fe1     sign-off,  +26.7     0         +1.7    --        0       85,281     28,739.4
                    full, R8b
                    and R8c
+R8     eba4fe1     release    +26.7     0         +1.7    --        0       85,281     28,739.4
+                   run, 1.0
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

@@ -40,9 +40,7 @@ session, kept its first design (DRT-0218 on 262 nets); R8b passed every
 check and script but `make` exited 1 on its own reading of the verdict
 line; R8c is the same run with that reading fixed (run record "Run R8").
 
-Release 1.0 needs the sign-off command's release run (`--release`) on this
-layout, in a run of its own after the recording one; it has not been made
-at this commit.
+Release 1.0 is made from this layout (section Release below).
 
 The figures in the table name their run and commit; timing is func mode at
 SS unless named.
@@ -70,6 +68,28 @@ SS unless named.
 | Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
 | Detailed routing without violations             | 0 after five passes, 1 h 34 min at 12 threads (34,586 after the first); ECO routing 0; clock stage 0 in each of its three routings (nine, seven and one passes) | R6, 0f6e637 and 49751c6; R8, 2329106 |
 | `make signoff` within six hours                 | about 6 h 12 min to GDS (R6's stages to the ECO with two ECO restarts, R8's clock stage 41 min), 7 h 01 min with the sign-off command and the scripts (miss) | R6 stages to the ECO, R8 after it |
+
+## Release
+
+**Release 1.0** of `sched` is commit d9ad9ec with the layout of run R8.
+The release run, `signoff run signoff/sched.toml -j 12 --release --out
+build/signoff/release`, ran in the clean clone of run R8 at d9ad9ec, on
+R8's final layout, in a run of its own after the recording one, and gave
+**SIGNOFF PASS**: 29 checks, the record check among them (19 of 19 figures
+within 2% of `runs/signoff.csv`), with frozen, antenna, rebuilt, levels and
+faults not applicable, in 2,222 s. The figures of the table above are R8's,
+recorded at 8cdb4c2 and committed at d9ad9ec. The views that integration
+takes (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) are built by
+`make views` from that layout and are not committed; the integration notes
+(`doc/integration.rst`) give the figures the chip needs.
+
+What the release leaves open, each with its figure and cause (details
+under Open below): `make signoff` from a clean checkout takes about 7 h
+01 min against the six hours aimed at (the router's passes and the ECO's
+restarts); CI takes 27 to 34 minutes against the aim of 30; hold at FF has
++1.7 ps of margin on a scan hop; the SRAM's timing and power come from its
+typical-only model, so paths into the macros, power and IR drop are
+estimates.
 
 ## Closed and open
 
