@@ -437,7 +437,8 @@ views (a pin moved by one track and an event setup arc 20 ps late), and
 passes only when the check fails each on the item changed. ``make signoff`` runs
 the views and their check together. The check passed on R8's final layout
 (53 items), with the results below; both bad views failed on their items
-when the self-test last ran, on E2's views.
+when the self-test last ran, on R8's views (a pin moved by 0.048 um, and an
+event input's setup arc 20 ps late: each failed on its own item).
 
 ========================  ===========================================================
 Item                      Result, R8
