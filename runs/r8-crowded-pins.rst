@@ -249,6 +249,23 @@ against 48.6 s). The command took about 2,220 s and the scripts about
 * The stop on remaining router violations has still not been seen to fail:
   every routing of R8 ended at zero, and R7b was stopped by hand.
 * The stop on a freed net left without a wire was not seen to fail.
+* The rule reports' self-test (``make rule-reports-selftest``) ran on R8's
+  final layout after R8c, and each of its four bad cases failed as it must:
+
+  .. code-block:: text
+
+     rule_reserved_track: failed as it must
+       FAIL  reserved_tracks  missed/checked block M6 0/45855, block M7 1/11973, ..., misses 1
+     rule_clock_layer: failed as it must
+       FAIL  clock_layers     267 nets above the leaf level, 742 leaf nets, 315.498 um pin access, misses 1 (2.000 um)
+     rule_padding_abut: failed as it must
+       FAIL  padding          24409 instances of 50 masters, misses 1
+     rule_slvt_swap: failed as it must
+       FAIL  slvt_share       SLVT 25585 of 85281 cells (30.00%), limit 28%
+
+* The view check's self-test (``make check-views-selftest``) ran on R8's
+  views: a pin moved by 0.048 um failed lef_pins, and an event input's setup
+  arc made 20 ps late failed the SS event_inputs item.
 
 7 Run time
 ==========
