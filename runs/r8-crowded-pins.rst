@@ -247,7 +247,14 @@ against 48.6 s). The command took about 2,220 s and the scripts about
 * The comparison of the held nets failed on a real bad case in R7's trials
   T3 and T4 (run record "Run R7", section 3).
 * The stop on remaining router violations has still not been seen to fail:
-  every routing of R8 ended at zero, and R7b was stopped by hand.
+  every routing of R8 ended at zero, and R7b was stopped by hand. A trial
+  after R8c ran the route step of round 2 on R8's database 8_clock_1b (one
+  net, clknet_2_1_0_u_context.dynamic_clk[12]) with a copy of the flow whose
+  windows were cut to 0.01 um, so that the router could not reach the net's
+  pins, at 4 threads under a one-hour time-out: the router stayed at 21 to
+  32 violations for 53 passes and the time-out ended it (exit 124) before
+  the router gave up. Such a run is ended by the stage's time bound
+  (``ROUTE_TIME_LIMIT``, 4 h), not by the stop.
 * The stop on a freed net left without a wire was not seen to fail.
 * The rule reports' self-test (``make rule-reports-selftest``) ran on R8's
   final layout after R8c, and each of its four bad cases failed as it must:

@@ -134,7 +134,10 @@ Open:
   is in run record "Run R8", section 7.
 - The clock stage's stops on remaining router violations and on a freed
   net left without a wire have not been seen to fail on a bad case: every
-  routing since R7c ended at zero.
+  routing since R7c ended at zero, and a trial with windows too small to
+  reach the pins ran the router 53 passes at 21 to 32 violations until its
+  one-hour time-out (run record "Run R8", section 6); the stage's time
+  bound ends such a run.
 - Hold at FF stands at +1.7 ps (a scan hop in the store, shift path), the
   smallest margin of the sign-off. Flat timing of the chip can read hold
   inside a block a few ps worse than the block alone, so the chip should
