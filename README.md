@@ -151,7 +151,8 @@ Open:
   40 s that signoff allows for them when the machine is loaded (48.6 s in
   run R8's sign-off, whose bench check passed).
 - CI time: the last landing's CI took 1,617 s (27 minutes), ones before it
-  29 and 34 minutes, against the aim of 30; the bench branch (signoff's
+  29 and 34 minutes, and `.ci/run` in a fresh clone of 018d785 1,720 s,
+  against the aim of 30; the bench branch (signoff's
   mutants alone 26 to 32 minutes) and the placement branch (synthesis 17 to
   23 minutes, global placement 13 to 16) each stand near that, so the aim
   is met only some of the time.
