@@ -265,6 +265,8 @@ Address       Name              Access  Reset       Fields
 0x0009        DROPPED_EVENT     RO, WC  0           [15:0] events to invalid contexts
 0x000A        UNEXPECTED_RDV    RO, WC  0           [15:0] unexpected rendezvous events
 0x000B        CREDIT_SATURATED  RO, WC  0           [15:0] credit returns cut by the limit
+0x000C        ISSUED            RO, WC  0           [31:0] work requests accepted at the work
+                                                    link, modulo 2^32 (release 1.1)
 0x1000 + 4c   CTX_LIMIT         RW      0           [7:0] credit limit ``L``
 0x1001 + 4c   CTX_CLASS         RW      0           [1:0] traffic class
 0x1002 + 4c   CTX_STATE         RO      --          [4:0] occupancy, [24:16] credit count ``C``
@@ -273,11 +275,27 @@ Address       Name              Access  Reset       Fields
                                                     2 CTS_RECEIVED, 3 WAIT_DONE)
 ============  ================  ======  ==========  ==============================================
 
-Unlisted bits read 0. The counters saturate at 0xFFFF, and a write of any
-value to a counter clears it (WC). Writes to read-only registers are
+Unlisted bits read 0. The 16-bit counters saturate at 0xFFFF, and a write
+of any value to a counter clears it (WC). Writes to read-only registers are
 ignored. ``CTX_STATE`` is a snapshot taken in the core cycle of the access.
 The occupancy counts every accepted descriptor that has not yet left by a
 grant that frees its slot (an eager or data send).
+
+``ISSUED`` was added in release 1.1 (ECO 1). It counts a work request at
+each rising edge of ``clk`` at which ``work_valid`` and ``work_ready`` are
+both 1 at the pins, and it wraps from 0xFFFFFFFF to 0 rather than
+saturating, so that software can take the difference of two reads. Such a
+difference is valid only when fewer than 2^32 requests and no ``rst_n``
+fall between the reads. A clear drops every request accepted up to and
+including the core edge that performs the write. A read returns every
+request accepted before the core edge one cycle ahead of the edge that
+performs the read, and none accepted later. Both edges lie between the rise
+of ``cfg_req`` and the rise of ``cfg_ack``, and seen at the ports the order
+of the access against transfers inside that window is free. Release 1.0 returns 0 at 0x000C, as for any unmapped address.
+
+The acknowledge data has no reset. It is loaded only when the core performs
+a read, so ``cfg_rdata`` stays stable while ``cfg_ack`` is 1, also when
+``rst_n`` falls during that time.
 
 5.3 Ordering
 ------------
@@ -294,7 +312,9 @@ those in flight at the same time the order is free, with the outcomes below.
   uses either value. Descriptors accepted after ``cfg_ack`` rises use the
   new one.
 * Counter clear against an increment in the same cycle: the counter reads 0
-  after the clear, and the increment is lost.
+  after the clear, and the increment is lost. For ``ISSUED`` the increment
+  is a work request accepted at the edge at which the core performs the
+  write, and that request is not counted.
 
 Requests also meet inside the block, where the outcome is fixed and only
 throughput shows it at the ports.
@@ -333,6 +353,9 @@ rst_cfg_n low                       keeps its configuration and schedules on    
                                                                                  progress withdrawn
 both low                            as for rst_n                                 as for rst_cfg_n
 ==================================  ===========================================  =====================================
+
+The status counters, ``ISSUED`` among them, return to 0 with ``rst_n`` and
+keep counting while ``rst_cfg_n`` alone is low.
 
 An access withdrawn by ``rst_cfg_n`` has been performed in the core whole,
 with its own address and data, or not at all. Neither reset can create or

@@ -228,6 +228,30 @@ stage runs from 16 group registers across the table through a 16-to-1 select
 and a 9-bit subtract, about 1,050 ps of the 1,176 ps period by the budget of
 section 11, and its slack is reported after placement.
 
+3.8 Issued count
+----------------
+
+``ISSUED`` (release 1.1) is a 32-bit register in ``sched_regs``. A transfer
+at the work link (``work_valid`` at the pin, after its reset gate, and
+``work_ready``) is first registered in ``issued_pending`` and counted at the
+next edge. The register breaks the input path, because synthesis builds the
+increment with its enable at the head of a 17-level carry chain, which from
+``work_ready`` at 530 ps missed the period by 302 ps at SS on the first ECO
+placement. The pending register sits near the east pins and its single
+output crosses the die to the counter beside the register port, so only one
+net makes that crossing, against 32 for a counter placed at the work link.
+
+A write to ``ISSUED``, performed at edge *p* (cycle *a* + 3 of section 3.7),
+clears the count and the pending transfer at that edge. A read performed at
+*p* takes the count as it stood after edge *p* - 1, which holds every
+transfer accepted up to edge *p* - 2. The acknowledge data register has no
+reset and loads only at an access, so ``cfg_rdata`` stays stable while
+``cfg_ack`` is 1.
+
+The register was added by ECO 1 on the layout of release 1.0 (section 14),
+so its cells are placed in the free sites around the register port logic
+and the work link and leave every cell of release 1.0 in place.
+
 4 Memories
 ==========
 
