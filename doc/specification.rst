@@ -637,3 +637,78 @@ Cell area at floorplan      9,293.5 um2   9,476.0 um2
 Macro area                  5,617.9 um2   5,617.9 um2
 Starting utilization        51.89%        52.52%
 ==========================  ============  ============
+
+14 ECO 1
+========
+
+14.1 Scope
+----------
+
+Release 1.1 adds the ``ISSUED`` register of section 3.8 and raises the hold
+margin of every endpoint to at least 6 ps at SS, TT and FF in both modes.
+The chip times the block flat, and flat timing across a hierarchy has been
+seen to read hold inside a block 4 to 6 ps worse than the block alone, so the
+block's own views carry that margin. Release 1.0 left +1.7 ps at FF on a
+scan hop in the store.
+
+Both changes are made as one engineering change on the final database of
+release 1.0. Release 1.0's RTL, constraints and stages stay as they are, so
+``make`` still rebuilds its database and its sign-off configuration still
+signs it off. The RTL and testbench changes are patches in ``eco/eco1``,
+which ``make eco1-src`` applies to a copy under ``build/eco1/src``.
+
+14.2 Method
+-----------
+
+The ECO is a script on the released database, in the steps below. Each step
+saves a database under ``build/eco1`` and is redone only when the content of
+its inputs changes.
+
+===============  ==================================================================
+Step             Content
+===============  ==================================================================
+eco1-synth       The patched copy is synthesized with release 1.0's script.
+eco1-patch       The fan-in cones of the changed registers (``u_regs.issued*``,
+                 ``u_regs.issued_pending``, and ``u_regs.acknowledge_rdata*``, whose
+                 read mux gains the new register) are copied from the new netlist
+                 into the database. Registers keep their names, so a cone's inputs
+                 are found by name. Cells that no longer reach a load are removed.
+                 The new cells start at the mean position of the cells they connect
+                 to and are legalized with every released cell locked. The added
+                 registers are clocked from the nearest leaf nets of the register
+                 tree, at most eight more sinks a net, and stitched into one scan
+                 chain.
+eco1-hold        The patch's nets are buffered and hold is repaired to 9 ps at SS
+                 and FF with release 1.0's extracted parasitics on every released
+                 net. Released cells keep their masters and places.
+eco1-route       Release 1.0's ECO routing step routes the nets of every new cell
+                 and every changed pin, restarting on DRT-1231.
+eco1-clock       Release 1.0's clock stage, unchanged, on the ECO's database.
+eco1-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
+===============  ==================================================================
+
+The hold repair aims at 9 ps so that sign-off, whose extraction of the
+rerouted nets differs from the estimate, still finds 6 ps. No tool computes
+the patch. The copied cones are proved against the new netlist by the
+sign-off command's equivalence check, register by register.
+
+14.3 Scan
+---------
+
+The 33 added registers are SDFH, as the flow swaps in for every other
+register, and are stitched into the core chain that passes through the
+register port, between the two registers of ``sched_regs`` whose link is
+closest to them. That chain grows by 33 flops, and the longest chain sets
+the shift length of a scan load. The added hops are short and are covered by
+the hold repair of the same step.
+
+14.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration with the same limits as release
+1.0. Its frozen check compares the final layout with release 1.0's final
+database: ports, pins, pin order, outline, placement (no released cell moved
+or removed, apart from the dead gates named in the configuration) and the
+clock tree (apart from the added registers). Its equivalence check compares
+the final netlist with the synthesized patched copy, and its RTL check with
+the patched RTL.
