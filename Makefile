@@ -193,7 +193,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: function, formal, placement and floorplan checks passed"
 
-ci-function: function formal formal-selftest
+ci-function: function formal formal-selftest eco1-bench
 
 ci-flow:
 	SYNTH_BY_MODULE=0 $(MAKE) --no-print-directory place-global-selftest
@@ -483,4 +483,211 @@ signoff: final
 	    printf "%-15s FAIL, see %s\n" $$target $(BUILD)/logs/signoff_$$target.log >> $$summary; failed=1; \
 	  fi; \
 	done; \
+	cat $$summary; exit $$failed
+
+# ------------------------------------------------------------------------------
+# ECO 1: issued-request counter and hold margin on release 1.0
+# ------------------------------------------------------------------------------
+
+# Release 1.0's RTL, constraints and stages stay as they are. The ECO takes a
+# patched copy of the sources under build/eco1/src and works on 1.0's final
+# database. Its design file names the copy from the project root, for signoff.
+ECO1_BUILD   = build/eco1
+ECO1_SRC     = $(ECO1_BUILD)/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SIGNOFF = signoff run signoff/sched_eco1.toml -j $(THREADS)
+
+.PHONY: eco1-src eco1-synth eco1-bench eco1-function
+
+eco1-src:
+	@rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb model design.json $(ECO1_SRC)/
+	@for patch_file in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC) < $$patch_file || { echo "eco1-src: $$patch_file does not apply"; exit 1; }; \
+	done
+	@sed -E 's#"(rtl|tb|model)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/design.json > $(ECO1_BUILD)/design.json
+	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
+
+# The patched copy is synthesized with release 1.0's script. The count by
+# module only feeds a report and is left out.
+eco1-synth: eco1-src
+	$(call run_stage,1_synth.v,flow/synth.tcl $(ECO1_SRC)/design.json $(wildcard $(ECO1_SRC)/rtl/*.sv),\
+	  DESIGN_JSON=$(ECO1_SRC)/design.json SYNTH_BY_MODULE=0 yosys -c flow/synth.tcl)
+
+eco1-synth: BUILD = $(ECO1_BUILD)
+
+# The layout steps start from release 1.0's final database, which `final`
+# rebuilds when its inputs change, and run in a make of their own with the
+# ECO's build folder, so that no release stage sees that folder.
+ECO1_START     = build/sched/9_final.odb
+ECO1_REGISTERS = u_regs.issued* u_regs.acknowledge_rdata*
+
+.PHONY: eco1 eco1-frozen-update eco1-stages eco1-guard eco1-patch eco1-hold eco1-route eco1-clock eco1-final
+
+eco1: final
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) eco1-stages || exit 1; \
+	echo "eco1: done in $$(( $$(date +%s) - start )) s at $(THREADS) threads"
+	@python3 flow/eco1/frozen.py $(ECO1_BUILD)/reports/eco1_patch.txt $(ECO1_BUILD)/sched_eco1_frozen.toml
+	@cmp -s $(ECO1_BUILD)/sched_eco1_frozen.toml signoff/sched_eco1_frozen.toml \
+	  || { echo "eco1: signoff/sched_eco1_frozen.toml differs from this patch, see make eco1-frozen-update"; exit 1; }
+
+# The frozen check's exceptions follow the patch step's removed cells.
+eco1-frozen-update:
+	python3 flow/eco1/frozen.py $(ECO1_BUILD)/reports/eco1_patch.txt signoff/sched_eco1_frozen.toml
+
+eco1-stages: eco1-final
+
+# The steps below take BUILD from the make that eco1 starts. Named directly,
+# they would write into release 1.0's folder, so they stop.
+eco1-guard:
+	@[ "$(BUILD)" = "$(ECO1_BUILD)" ] || { echo "eco1: run the ECO steps through 'make eco1'"; exit 1; }
+
+# Fan-in cones of the changed registers copied from the new netlist, dead
+# gates removed, new cells placed with every released cell locked, and the
+# added registers clocked from leaf nets and stitched into a scan chain
+eco1-patch: eco1-guard eco1-synth
+	$(call run_stage,8_eco1_patch.odb,$(ECO1_START) build/sched/9_final.v build/sched/reports/scan_chains.txt \
+	  $(BUILD)/1_synth.v $(FLOW_TCL) flow/sched/ports.tcl flow/sched/route_layers.tcl \
+	  flow/eco1/cones.py flow/eco1/patch.tcl,\
+	  python3 flow/eco1/cones.py $(BUILD)/1_synth.v build/sched/9_final.v $(FLOW_HOME)/platforms/asap7/lef \
+	    $(BUILD)/eco1_cones.tcl $(BUILD)/reports/eco1_cones.txt $(ECO1_REGISTERS) && \
+	  ECO1_START=$(ECO1_START) ECO1_SCAN_REPORT=build/sched/reports/scan_chains.txt \
+	    $(OPENROAD) flow/eco1/patch.tcl)
+
+# Buffering of the patch's nets and hold repair with release 1.0's extracted
+# parasitics; only added cells move
+eco1-hold: eco1-patch
+	$(call run_stage,8_eco_placed.odb,$(BUILD)/8_eco1_patch.odb build/sched/9_final.spef $(FLOW_TCL) \
+	  $(FUNC_SDC) flow/sched/route_layers.tcl flow/eco1/hold.tcl,\
+	  ECO1_SPEF=build/sched/9_final.spef $(OPENROAD) flow/eco1/hold.tcl)
+
+# Release 1.0's ECO routing step on the touched nets, restarted on DRT-1231
+eco1-route: eco1-hold
+	$(call run_stage,8_eco.odb,$(BUILD)/8_eco_placed.odb $(FLOW_TCL) $(FUNC_SDC) flow/sched/route_layers.tcl \
+	  flow/sched/eco_route.tcl flow/eco1/route.sh,\
+	  timeout $(ROUTE_TIME_LIMIT) bash flow/eco1/route.sh "$(OPENROAD)")
+
+# Release 1.0's clock stage and final stage, unchanged, on the ECO's folder
+eco1-clock: eco1-route
+	$(call run_stage,8_clock.odb,$(BUILD)/8_eco.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route.sh \
+	  flow/sched/clock_route_crowded.txt,\
+	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/clock_route.sh "$(OPENROAD)")
+
+eco1-final: eco1-clock
+	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\
+	  $(OPENROAD) flow/sched/final.tcl)
+
+eco1-bench: eco1-src
+	$(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1-function: eco1-src
+	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+
+# ------------------------------------------------------------------------------
+# ECO 1 sign-off and hand-off
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-scan-shift eco1-fourstate eco1-clock-report eco1-rule-reports eco1-check-floorplan \
+        eco1-rule-reports-selftest eco1-views eco1-check-views eco1-handoff eco1-scripts signoff-eco1
+
+# These targets read the final files in $(ECO1_BUILD) and build no stage.
+# Release 1.0's targets that depend on its stages are not called with BUILD
+# changed, because they would rebuild those stages in the ECO's folder.
+
+# Scan shift through every chain
+eco1-scan-shift: SCAN_DB     = $(ECO1_BUILD)/9_final.odb
+eco1-scan-shift: SCAN_REPORT = $(ECO1_BUILD)/reports/scan_chains.txt
+
+eco1-scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(ECO1_BUILD)/sims/scan
+
+# Four-state reset simulation of the patched copy
+eco1-fourstate: eco1-src
+	FOURSTATE_DESIGN=$(ECO1_BUILD)/design.json FOURSTATE_WORK=$(ECO1_BUILD)/sims/fourstate \
+	  scripts/fourstate_sim.sh
+
+# Clock report on the final layout and its SPEF
+eco1-clock-report: CLOCK_STAGE = 9_final
+eco1-clock-report: CLOCK_SPEF  = $(ECO1_BUILD)/9_final.spef
+
+eco1-clock-report:
+	@mkdir -p $(ECO1_BUILD)/logs
+	SCHED_BUILD=$(ECO1_BUILD) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO1_BUILD)/logs/clock_report.log
+
+# Reserved tracks, clock layers, padding and SLVT share
+eco1-rule-reports eco1-rule-reports-selftest: RULE_DB = $(ECO1_BUILD)/9_final.odb
+
+eco1-rule-reports:
+	@mkdir -p $(ECO1_BUILD)/logs
+	SCHED_BUILD=$(ECO1_BUILD) RULE_DB=$(RULE_DB) \
+	  $(OPENROAD) scripts/rule_reports.tcl 2>&1 | tee $(ECO1_BUILD)/logs/rule_reports.log
+
+eco1-rule-reports-selftest:
+	SCHED_BUILD=$(ECO1_BUILD) RULE_SELFTEST_DIR=$(ECO1_BUILD)/selftest/rules \
+	  scripts/rule_reports_selftest.sh $(RULE_DB)
+
+# The ECO keeps release 1.0's floorplan, so the utilization at the floorplan
+# is read from release 1.0's floorplan report.
+eco1-check-floorplan: CHECK_ODB              = $(ECO1_BUILD)/9_final.odb
+eco1-check-floorplan: CHECK_FLOORPLAN_REPORT = build/sched/reports/floorplan.txt
+
+eco1-check-floorplan:
+	SCHED_BUILD=$(ECO1_BUILD) CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_REPORT=$(CHECK_FLOORPLAN_REPORT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Hand-off views and their check, by the sub-targets of views and check-views
+eco1-views:
+	@rm -rf $(ECO1_BUILD)/views; mkdir -p $(ECO1_BUILD)/views $(ECO1_BUILD)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) BUILD=$(ECO1_BUILD) \
+	  views-physical views-corner-ss views-corner-ff || exit 1; \
+	echo "eco1-views: done in $$(( $$(date +%s) - start )) s"; ls -l $(ECO1_BUILD)/views
+
+eco1-check-views:
+	@$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) check-views
+
+eco1-handoff: eco1-views
+	@$(MAKE) --no-print-directory eco1-check-views
+
+# Sign-off run
+ECO1_SCRIPTS     = eco1-scan-shift eco1-fourstate eco1-clock-report eco1-rule-reports \
+                   eco1-check-floorplan eco1-handoff
+ECO1_SIGNOFF_OUT = build/signoff/sched_eco1
+
+# Each script target runs in a make of its own with its own log. A failure is
+# recorded in the summary and the next target still runs.
+define eco1_run_scripts
+for target in $(ECO1_SCRIPTS); do \
+	  log=$(ECO1_BUILD)/logs/signoff_$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	    printf "%-21s PASS\n" $$target >> $$summary; \
+	  else \
+	    printf "%-21s FAIL, see %s\n" $$target $$log >> $$summary; failed=1; \
+	  fi; \
+	done
+endef
+
+eco1-scripts:
+	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports; \
+	summary=$(ECO1_BUILD)/reports/scripts_summary.txt; : > $$summary; failed=0; \
+	$(eco1_run_scripts); \
+	cat $$summary; exit $$failed
+
+# The ECO's stages are reached through eco1, which runs them in a make of their
+# own with BUILD set to the ECO's folder. Named directly here, eco1-final would
+# build in release 1.0's folder. The sign-off configuration names build/eco1
+# itself, so with another ECO1_BUILD the command still judges build/eco1. The
+# target fails at the end unless the command gave SIGNOFF PASS and every
+# script passed.
+signoff-eco1: eco1
+	@mkdir -p build/signoff $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports; \
+	summary=$(ECO1_BUILD)/reports/signoff_summary.txt; : > $$summary; failed=0; \
+	$(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(ECO1_SIGNOFF_OUT).log | tail -n 1); \
+	printf "%-21s %s\n" signoff "$${verdict:-no verdict}" >> $$summary; \
+	echo "$$verdict" | grep -qE '^SIGNOFF PASS( |$$)' || failed=1; \
+	$(eco1_run_scripts); \
 	cat $$summary; exit $$failed

@@ -5,13 +5,18 @@
 
 # Usage: scripts/fourstate_sim.sh [PATCH]
 # A patch is applied to the copy of the RTL, for the self-test.
+# FOURSTATE_DESIGN names another design file, whose paths start at the project
+# root (an ECO's patched copy), and FOURSTATE_WORK another work folder.
 
 set -u -o pipefail
 
 start=$(date +%s)
 root=$(cd "$(dirname "$0")/.." && pwd)
 patch_file=${1:+$(realpath -m -s "$1")}
-if [ -n "$patch_file" ]; then
+design_file=$(realpath -m -s "${FOURSTATE_DESIGN:-$root/design.json}")
+if [ -n "${FOURSTATE_WORK:-}" ]; then
+  work=$(realpath -m -s "$FOURSTATE_WORK")
+elif [ -n "$patch_file" ]; then
   work=$root/build/sims/fourstate_$(basename "$patch_file" .patch)
 else
   work=$root/build/sims/fourstate
@@ -34,8 +39,8 @@ rm -rf "$work"
 mkdir -p "$work/rtl" "$work/kit"
 
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-  "$root/design.json") || fail "design.json unreadable"
-[ -n "$files" ] || fail "design.json lists no files"
+  "$design_file") || fail "${design_file#$root/} unreadable"
+[ -n "$files" ] || fail "${design_file#$root/} lists no files"
 for file in $files; do
   cp "$root/$file" "$work/rtl/" || fail "$file missing"
 done
