@@ -193,7 +193,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: function, formal, placement and floorplan checks passed"
 
-ci-function: function formal formal-selftest eco1-bench
+ci-function: function formal formal-selftest eco1-bench eco1-formal eco1-formal-selftest
 
 ci-flow:
 	SYNTH_BY_MODULE=0 $(MAKE) --no-print-directory place-global-selftest
@@ -497,7 +497,7 @@ ECO1_SRC     = $(ECO1_BUILD)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SIGNOFF = signoff run signoff/sched_eco1.toml -j $(THREADS)
 
-.PHONY: eco1-src eco1-synth eco1-bench eco1-function
+.PHONY: eco1-src eco1-synth eco1-bench eco1-function eco1-formal eco1-formal-selftest
 
 eco1-src:
 	@rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)
@@ -578,6 +578,35 @@ eco1-clock: eco1-route
 eco1-final: eco1-clock
 	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\
 	  $(OPENROAD) flow/sched/final.tcl)
+
+# ISSUED step proof on the patched copy. The copy of sched_regs leaves out its
+# concurrent assertion on write_ctx, which yosys-slang does not read.
+ECO1_FORMAL = $(ECO1_BUILD)/formal
+
+define eco1_formal_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(ECO1_SRC)/rtl/sched_pkg.sv $(ECO1_SRC)/rtl/sched_sync.sv eco/eco1/formal/* $(1)/
+	@grep -q 'write_ctx_valid: assert property' $(ECO1_SRC)/rtl/sched_regs.sv \
+	  || { echo "eco1-formal: the assertion to leave out was not found"; exit 1; }
+	@sed '/write_ctx_valid: assert property/,/;$$/d' $(ECO1_SRC)/rtl/sched_regs.sv > $(1)/sched_regs.sv
+endef
+
+eco1-formal: eco1-src
+	$(call eco1_formal_copy,$(ECO1_FORMAL))
+	@cd $(ECO1_FORMAL) && sby -f sched_issued.sby > sby.log 2>&1; \
+	  status=$$?; grep -E 'DONE \(' sby.log; exit $$status
+
+# The proof must fail on an ISSUED that saturates instead of wrapping.
+eco1-formal-selftest: eco1-src
+	$(call eco1_formal_copy,$(ECO1_FORMAL)_bad)
+	@patch -s -d $(ECO1_FORMAL)_bad -p2 < tests/cases/eco1_issued_saturates.patch
+	@if (cd $(ECO1_FORMAL)_bad && sby -f sched_issued.sby prove > sby.log 2>&1); then \
+	  echo "eco1-formal: the proof passed a saturating count"; exit 1; \
+	elif grep -q "DONE (FAIL" $(ECO1_FORMAL)_bad/sby.log; then \
+	  echo "eco1-formal: the proof failed the saturating count as it must"; \
+	else \
+	  tail -n 5 $(ECO1_FORMAL)_bad/sby.log; echo "eco1-formal: the bad case did not run"; exit 1; \
+	fi
 
 eco1-bench: eco1-src
 	$(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/eco1_bench

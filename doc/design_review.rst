@@ -123,3 +123,50 @@ R9    The E1 read and the intake lookup are still flat 128-to-1 reads and   open
       may be built the same way.                                                    the grant of section 3.6 to *t* + 5. Run R5 measures    event read)
                                                                                     what the E1 read carries.
 ====  ====================================================================  ======  ======================================================  ==========================
+
+4 Review of ECO 1
+=================
+
+The ``ISSUED`` register of release 1.1 changes the register map. A reviewer
+given only the requirements, "Send scheduler: ports and registers" and the
+changed specification worked cases through it: the wrap, a clear against a
+transfer in the same cycle and in the next, a read across each reset and in
+the first cycle after each reset ends, reads while ``work_ready`` is low,
+back-to-back accesses and the timing claim of the specification's section
+3.8. The findings and their dispositions are listed below.
+
+====  ====================================================================  ======  ======================================================  ==========================
+ID    Failing case                                                          Sev.    Fix or reason for none                                  Test or run
+====  ====================================================================  ======  ======================================================  ==========================
+E1    With a transfer in every cycle, the map named two sample points for   high    Section 5.2 names the edges: a clear acts at the edge   workload (CASE I1 to I3),
+      a read (the edge of the access, and "like CTX_STATE", two edges               that performs the write, and a read returns the         backpressure (I1), resets
+      earlier), and neither is visible at the ports, so no read could be            requests accepted before the edge one cycle ahead of    (I4, I5)
+      predicted.                                                                    the edge that performs it. The order against transfers
+                                                                                    between the rise of cfg_req and of cfg_ack is free.
+E2    The specification claimed more than 500 ps of slack from work_ready   medium  The first ECO placement measured -302 ps at SS: the     ECO 1 run E3, setup at SS
+      to the counter. With the register beside the register port the wire           increment put the enable at the head of a 17-level      on the final layout
+      across the die and the gates leave about 140 ps.                              carry chain. The transfer is now registered first
+                                                                                    (issued_pending), and section 3.8 gives the cause.
+E3    The wrap needs 2^32 transfers, 5.05 s at one a cycle, so no           medium  A step proof on the patched copy shows that from any    make eco1-formal (wrap
+      simulation reaches it.                                                        count one held transfer adds one modulo 2^32, that a    covered), and its
+                                                                                    clear and reset give 0, and that a read returns the     self-test on a saturating
+                                                                                                                                            count
+                                                                                    count before the access. The bench reads counts up to
+                                                                                    35,514 only.
+E4    A release 1.0 block reads 0 at 0x000C for ever, and a release 1.1     medium  None in the block. INFO has no free bit, and the        none; the integration
+      block reads 0 after rst_n or a clear, so no read tells the releases           change defines ISSUED only. The integration notes       notes state the probe
+      apart.                                                                        give software a probe: a known transfer count between
+                                                                                    two reads.
+E5    rst_n falls while cfg_ack is 1 after a read. If the acknowledge data  medium  Section 5.2 states that the acknowledge data has no     resets (stable cfg_rdata
+      register were cleared, cfg_rdata could change while cfg_ack is 1.             reset and loads only at an access, as built since       while cfg_ack is 1)
+                                                                                    release 1.0.
+E6    rst_n falls while a transfer is offered. If the count took            low     Section 5.2 counts work_valid at the pin, after its     resets (CASE I4); a read
+      work_valid ahead of its reset gate, it could count a request                  reset gate, which is the signal that the ECO's AND      performed in the edges
+      that the packet engine never saw.                                             takes.                                                  before the reset takes
+                                                                                                                                            hold is not made
+E7    A read, a pulse of rst_n and five transfers give a difference of      low     Section 5.2 states that a difference holds only with    none (stated rule)
+      4,294,963,205 modulo 2^32, which hides the reset.                             fewer than 2^32 transfers and no rst_n between reads.
+E8    The specification cited a section 14 that did not exist, and chain    low     Section 14 describes the ECO. The 33 registers join     scan shift simulation of
+      15 is kept for clk_cfg, so stitching the new flops by location                core chain 1 between two registers of sched_regs.       the ECO layout, every
+      could cross clocks.                                                                                                                   chain
+====  ====================================================================  ======  ======================================================  ==========================

@@ -493,3 +493,240 @@ Survivors of earlier draws named by the per-context features (contexts 12,
 pointer and a member grant) were rebuilt then as local mutants of the RTL and
 were caught by the sweep and resets runs. They were not rebuilt on this
 bench.
+
+8 ECO 1 bench
+=============
+
+Release 1.1 adds the ``ISSUED`` register ("Send scheduler: ports and
+registers", section 5.2). Its checks are a patch to the testbench and the
+reference model of release 1.0 (eco/eco1/bench.patch), which ``make
+eco1-src`` applies with the RTL patch to the copy under ``build/eco1/src``.
+Release 1.0's files are not changed, and sections 1 to 7 describe them. The
+twelve runs keep their plusargs, and no run is added, because the sign-off
+command accepts twelve.
+
+8.1 Model
+---------
+
+The model keeps the ``clk`` edge of every work request transferred since
+the last clear of ``ISSUED`` or the last fall of ``rst_n``. A read counts
+the requests before the edge one cycle ahead of the edge that performs it,
+and a clear drops every request up to and including the edge that performs
+it. Both edges are known only to lie between the first ``clk`` edge after
+``cfg_req`` rises and the last one before ``cfg_ack`` is seen, so a read
+must lie between the requests certainly counted and those possibly counted
+over that window. Because the count is taken at the work link itself, no
+latency is allowed for, unlike the 8 cycles of the 16-bit counters. Values
+are compared modulo 2^32. ``rst_n`` returns the count to 0, and ``rst_cfg_n``
+does not touch it.
+
+8.2 Changes to the runs
+-----------------------
+
+The table below lists what the patch adds to each run.
+
+============  ====================================================================
+Run           Change
+============  ====================================================================
+every run     Each read-back of the status counters also reads ``ISSUED``, and
+              every read of it is checked as in section 8.1.
+workload      After the run: cases I1, I2 and I3.
+backpressure  After the run: case I1.
+invalid       Address 0x000D takes the place of 0x000C in the list of unmapped
+              addresses.
+resets        Cases I4 and I5, in the read-back after ``rst_n`` and in the two
+              rounds of single resets.
+random        Register reads cover 0x0000 to 0x000C, and clears cover the five
+              counters.
+sweep         The read-back of reset values includes ``ISSUED``.
+============  ====================================================================
+
+The new cases print ``CASE I1`` to ``CASE I5``, as below.
+
+====  ============  ================================================================
+Case  Run           Content
+====  ============  ================================================================
+I1    workload,     ``ISSUED`` read with no traffic after the run equals every
+      backpressure  request transferred since the power-up reset. The reads follow
+                    the throughput windows.
+I2    workload      A clear with no traffic, 40 requests, and a read of 40.
+I3    workload      A clear while a request is transferred at every edge of the
+                    access, then a read in the stream and one after it, both
+                    predicted exactly (section 8.3).
+I4    resets        A read in traffic, ``rst_n`` and a read of 0 after it. In each
+                    round of single resets, reads just before and just after
+                    ``rst_cfg_n`` in traffic, and a read with no traffic that
+                    must equal every request since the last ``rst_n``.
+I5    resets        A read requested after ``rst_n`` falls, which waits and is
+                    performed after the release (reads 0). A read with
+                    ``cfg_req`` already high at edge 1 after ``rst_cfg_n`` rises.
+====  ============  ================================================================
+
+8.3 Clear against a request
+---------------------------
+
+Case I3 refills the rings of the 48 workload contexts with every class
+disabled, so that a request is transferred in every cycle once the classes
+are enabled. The edge that an access performs at depends only on how the
+edges of ``clk`` and ``clk_cfg`` interleave over the access, which repeats
+closely every second ``clk_cfg`` cycle and exactly every 147. The bench
+starts its first read at a falling edge of ``clk_cfg`` at which it and the
+next 24 edges of ``clk_cfg`` lie at least 100 ps from every ``clk`` edge. It starts the second
+read, the clear and a third read at later falling edges with exactly the
+same interleaving over 12 ``clk_cfg`` cycles. Each of the first two reads
+then gives the edge up to which a read counts, because the count changes at
+every edge, and the two must agree. The clear is performed at the edge after
+that one. A request must be transferred at every edge from ``cfg_req`` to
+``cfg_ack`` of the clear, so that the clear meets one whatever its edge.
+The model then predicts the third read and a read after the stream stops,
+each exactly.
+
+Checking the exact value matters because a counter that kept the request of
+the clearing edge, or a read taken one edge later, still reads within the
+range of section 8.1. Seen at the ports it looks like an access one edge
+earlier or later, which only the calibration reveals. Run ``tb_1`` shows the
+case failing by one request, on a model that counted up to the edge that
+performs the read, with this line of the workload run::
+
+   FAIL 23548.1 ns cycle 20024: case I3: accesses 18 and 18 edges after cfg_req, requests at every edge of the clear, ISSUED 83 in the stream (expected 84), 566 after it (expected 567)
+
+8.4 Readings
+------------
+
+The bench takes the following readings where the specification leaves
+detail to the design.
+
+==========================  ==================================================================
+Subject                     Reading
+==========================  ==================================================================
+Edge of an access           Two accesses that start where the edges of the two clocks
+                            interleave alike are performed at the same number of ``clk``
+                            edges after ``cfg_req`` rises, a read and a write alike. The
+                            specification leaves the order of an access against transfers
+                            within its window free at the ports, so only case I3 relies on
+                            this.
+One cycle ahead             The edge up to which a read counts is the one before the edge
+                            that performs the read.
+Read across ``rst_n``       A read requested after ``rst_n`` falls is performed after the
+                            release and counts only requests transferred after it.
+==========================  ==================================================================
+
+8.5 Results
+-----------
+
+All twelve runs pass on the patched copy in run ``tb_2`` (``signoff run
+signoff/sched_eco1.toml --only lock,design,bench -j 2``), with
+``sends_per_kcycle`` 1000 and ``single_sends_per_kcycle`` 1000 as before.
+Release 1.0's bench on release 1.0's RTL passes unchanged in run ``tb10_1``
+(``signoff run signoff/sched.toml --only lock,design,bench -j 2``) with the
+same figures. The table below gives the cycles and wall times of both, taken
+on a machine under a load average of 6 to 16 on 15 cores.
+
+===============  ==============  ==============  ============  ============
+Run              Cycles, 1.0     Cycles, ECO 1   Time, 1.0     Time, ECO 1
+===============  ==============  ==============  ============  ============
+workload         17,688          20,084          2.1 s         2.1 s
+weights          8,789           8,789           0.8 s         0.8 s
+backpressure     13,598          13,675          1.6 s         1.2 s
+bank_pair        10,512          10,512          1.5 s         1.0 s
+full_ring        20,682          20,682          2.2 s         2.0 s
+credit           17,221          17,374          1.5 s         1.8 s
+rendezvous       2,323           2,552           0.3 s         0.2 s
+invalid          106,158         106,541         12.2 s        12.3 s
+resets           125,826         127,042         9.9 s         10.7 s
+random, seed 1   36,336          36,413          3.7 s         3.3 s
+random, seed 2   37,731          37,808          3.8 s         3.0 s
+sweep            160,082         160,252         16.0 s        13.6 s
+all              556,946         561,724         55 s          52 s
+===============  ==============  ==============  ============  ============
+
+The patch adds 4,778 cycles (0.9%), most of them in cases I2 and I3. The
+sign-off command reports 52 s for the ECO runs and 55 s for release 1.0's in
+these two runs, against the guideline of 40 s, so the wall time follows the
+load and not the patch. The case lines of run ``tb_2`` read as follows.
+
+====  ====================================================================
+Case  Result
+====  ====================================================================
+I1    9,046 requests after the workload and 3,295 after back-pressure
+I2    40 after a clear and 40 requests
+I3    reads count up to 18 edges after ``cfg_req``, a request at every
+      edge of the clear, 83 in the stream and 566 after it, both as
+      predicted
+I4    411 in traffic and 0 after ``rst_n``; 1,790 and 1,872 after
+      ``rst_cfg_n``, equal to the requests since ``rst_n``
+I5    0 from the read waiting in ``rst_n``, acknowledged 36 cycles after
+      the release; 343 from the read at edge 1 after ``rst_cfg_n``
+====  ====================================================================
+
+8.6 Coverage
+------------
+
+The coverage check of run ``tb_mut_2`` (``signoff run
+signoff/sched_eco1.toml --only lock,design,bench,coverage,mutants -j 2``)
+reaches 100% (509 of 509) of the patched RTL's lines and 100% (216 of 216)
+of its branches, with nothing listed as uncovered. It notes 2 points in
+constant functions, which are not counted.
+
+8.7 Mutants
+-----------
+
+The default draw of run ``tb_mut_2`` catches 28 of 30 over all modules (one
+more proved equivalent, one set aside) and 17 of 20 in control logic, the
+same counts as release 1.0's bench on release 1.0's RTL (section 7.1). The
+five survivors are the changes of section 7.3 for the default draw, with
+number 17 in place of 16, and reasons (a) to (d) of that section still
+hold, because the ECO changes neither the intake, the rendezvous state nor
+the clock gates.
+
+=======  ==============================================================  ======
+Number   Change                                                          Reason
+=======  ==============================================================  ======
+4        ``u_intake.main_valid`` loses its synchronous reset             a
+17       bit 2 of the IDLE value that ``next_granted`` loads under       b
+         ``clear`` inverted, ``u_rdv`` context 34
+96       ``~reset_clear_n | intake_here`` of the dynamic gate enable of  c
+         group 14 stuck at 1
+104      the reset term of the slot gate enable of group 9 removed       d
+106      the reset term of the slot gate enable of group 5 removed       d
+=======  ==============================================================  ======
+
+One mutant of the draw lies in the ECO's logic: ``work_valid`` stuck at 1
+in the count enable of ``ISSUED`` (number 10). The rendezvous run catches it
+at its first counter read-back::
+
+   FAIL 1168.1 ns cycle 993: ISSUED reads 920, expected 8 to 8
+
+No other change to the counter was drawn, so the draw of ``--seed 2`` was
+not run on this bench. Two local mutants of the counter were built
+instead, on the patched copy, and run on the workload and resets runs. Both
+read within the range of section 8.1 at every read, and only case I3
+catches them, as the table below shows.
+
+============================================  ==========================================
+Change                                        Case I3 in the workload run
+============================================  ==========================================
+A clear leaves the request of its own edge    84 in the stream (expected 83), 567 after
+in the transfer register, so it is counted    it (expected 566)
+A read also counts the request waiting in     84 in the stream (expected 83), 566 after
+the transfer register                         it (expected 565)
+============================================  ==========================================
+
+8.8 Not checked
+---------------
+
+The items below are not checked by the ECO 1 bench.
+
+* Counts of 65,536 and above. The largest count read is 35,514, at the end
+  of the sweep run, so bits 16 to 31 of ``ISSUED`` are never read as 1 and
+  the wrap at 2^32 is not reached. A counter of 16 bits, or one that
+  saturates, would pass. A run of another 30,000 requests would cost about
+  2.5 s, which the time guideline does not leave.
+* The exact edge of an access. Case I3 predicts exact values only by the
+  reading of section 8.4. A design that performs writes and reads at
+  different edges could fail I3 while meeting the specification, and the
+  case would then have to be read again.
+* A clear of ``ISSUED`` withdrawn by ``rst_cfg_n``, and a read of ``ISSUED``
+  acknowledged within 4 ``clk_cfg`` cycles after ``rst_n`` falls. The resets
+  run makes both kinds of access to ``CTX_LIMIT`` only.
+* Gate-level runs of the patched bench.
