@@ -82,16 +82,18 @@ proc eco1_connect {inst_name pin net} {
 }
 
 # Added registers are created as SDFH, the scan twin that the flow swaps in,
-# under the new netlist's name. A kept register only changes its D net; the
-# old net is swept below.
+# under the new netlist's name, with its brackets escaped as the released
+# names have them. A kept register only changes its D net; the old net is
+# swept below.
 set swept_nets {}
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
 proc eco1_register_pin {name pin net} {
   global eco1_added_registers swept_nets scan_master
   set block [ord::get_db_block]
   if {[dict exists $eco1_added_registers $name]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [odb::dbInst_create $block $scan_master $name] }
+    set released_name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $released_name]
+    if {$inst eq "NULL"} { set inst [odb::dbInst_create $block $scan_master $released_name] }
   } else {
     set inst [eco1_find_inst $name]
   }
@@ -255,7 +257,7 @@ proc eco1_distance {a b} {
 
 set added_registers {}
 dict for {name master} $eco1_added_registers {
-  lappend added_registers [$block findInst $name]
+  lappend added_registers [eco1_find_inst $name]
 }
 set added_sinks [dict create]
 set scan_enable_source [eco1_find_inst {u_regs.acknowledge_rdata[0]$_DFFE_PP_}]
