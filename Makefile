@@ -522,15 +522,23 @@ eco1-synth: BUILD = $(ECO1_BUILD)
 ECO1_START     = build/sched/9_final.odb
 ECO1_REGISTERS = u_regs.issued* u_regs.acknowledge_rdata*
 
-.PHONY: eco1 eco1-frozen-update eco1-stages eco1-guard eco1-patch eco1-hold eco1-route eco1-clock eco1-final
+.PHONY: eco1 eco1-image eco1-frozen-update eco1-stages eco1-guard eco1-patch eco1-hold eco1-route eco1-clock eco1-final
 
 eco1: final
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) eco1-stages || exit 1; \
-	echo "eco1: done in $$(( $$(date +%s) - start )) s at $(THREADS) threads"
+	echo "eco1: done in $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee $(ECO1_BUILD)/reports/eco1_time.txt
 	@python3 flow/eco1/frozen.py $(ECO1_BUILD)/reports/eco1_patch.txt $(ECO1_BUILD)/sched_eco1_frozen.toml
 	@cmp -s $(ECO1_BUILD)/sched_eco1_frozen.toml signoff/sched_eco1_frozen.toml \
 	  || { echo "eco1: signoff/sched_eco1_frozen.toml differs from this patch, see make eco1-frozen-update"; exit 1; }
+
+# Picture of the ECO's final layout with the cells that release 1.0 lacks
+# marked in red
+eco1-image:
+	@mkdir -p $(ECO1_BUILD)/kit
+	SCHED_BUILD=$(ECO1_BUILD) ECO1_START=$(ECO1_START) IMAGE_NAMES_OUT=$(ECO1_BUILD)/kit/released_cells.txt \
+	  $(OPENROAD) flow/eco1/image.tcl
+	SCHED_BUILD=$(ECO1_BUILD) IMAGE_NAMES_IN=$(ECO1_BUILD)/kit/released_cells.txt $(OPENROAD) flow/eco1/image.tcl
 
 # The frozen check's exceptions follow the patch step's removed cells.
 eco1-frozen-update:

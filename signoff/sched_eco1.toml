@@ -80,3 +80,26 @@ reason = "address, data and write enable are held while the request level is hig
 what   = "constant_output"
 names  = ["work_data[71]"]
 reason = "the context field of a work request is 8 bits wide, and with 128 contexts its top bit is always 0"
+
+# ------------------------------------------------------------------------------
+# Targets of ECO 1
+# ------------------------------------------------------------------------------
+
+# The chip times the block flat, which has read hold inside a block 4 to 6 ps
+# worse than the block alone, so every hold endpoint keeps 6 ps.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# The patch adds the copied cones and registers (454 cells in the patch
+# step's report) and the hold repair at most two buffers for each of the 406
+# endpoints under its 9 ps margin, with ten buffers for the new long net.
+[[goal]]
+figure = "cells_added"
+max    = 1276
+
+# The nets of every added cell and changed pin (1,497 in the hold step's
+# report) are routed again, and the router may move as many neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max    = 2994
