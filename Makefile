@@ -570,10 +570,11 @@ eco1-hold: eco1-patch
 	  $(FUNC_SDC) flow/sched/route_layers.tcl flow/eco1/hold.tcl,\
 	  ECO1_SPEF=build/sched/9_final.spef $(OPENROAD) flow/eco1/hold.tcl)
 
-# Release 1.0's ECO routing step on the touched nets, restarted on DRT-1231
+# Release 1.0's ECO routing step on the touched nets, restarted on DRT-1231,
+# then the repair on the routed layout's own parasitics
 eco1-route: eco1-hold
 	$(call run_stage,8_eco.odb,$(BUILD)/8_eco_placed.odb $(FLOW_TCL) $(FUNC_SDC) flow/sched/route_layers.tcl \
-	  flow/sched/eco_route.tcl flow/eco1/route.sh,\
+	  flow/sched/eco_route.tcl flow/eco1/route.sh flow/eco1/extract.tcl flow/eco1/fix.tcl,\
 	  timeout $(ROUTE_TIME_LIMIT) bash flow/eco1/route.sh "$(OPENROAD)")
 
 # Release 1.0's clock stage and final stage, unchanged, on the ECO's folder

@@ -237,9 +237,12 @@ at the work link (``work_valid`` at the pin, after its reset gate, and
 next edge. The register breaks the input path, because synthesis builds the
 increment with its enable at the head of a 17-level carry chain, which from
 ``work_ready`` at 530 ps missed the period by 302 ps at SS on the first ECO
-placement. The pending register sits near the east pins and its single
-output crosses the die to the counter beside the register port, so only one
-net makes that crossing, against 32 for a counter placed at the work link.
+placement. The placement puts the pending register beside the counter, near
+the register port, so the ``work_ready`` branch crosses the die to one gate
+and one register (about 170 um across and 105 um down), where a counter at
+the work link would send 32 bits across. The increment chain from the
+pending register to the count is register to register and needed two of its
+gates in SLVT on the routed layout (ECO 1, section 14).
 
 A write to ``ISSUED``, performed at edge *p* (cycle *a* + 3 of section 3.7),
 clears the count and the pending transfer at that edge. A read performed at
@@ -682,13 +685,20 @@ eco1-hold        The patch's nets are buffered and hold is repaired to 9 ps at S
                  and FF with release 1.0's extracted parasitics on every released
                  net. Released cells keep their masters and places.
 eco1-route       Release 1.0's ECO routing step routes the nets of every new cell
-                 and every changed pin, restarting on DRT-1231.
+                 and every changed pin, restarting on DRT-1231. The routed layout
+                 is then extracted and repaired on its own parasitics: nets that
+                 the patch reconnected are buffered, the last setup misses are
+                 mended on the patch's cells, hold is raised to 8 ps, and the new
+                 cells are routed.
 eco1-clock       Release 1.0's clock stage, unchanged, on the ECO's database.
 eco1-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
 ===============  ==================================================================
 
-The hold repair aims at 9 ps so that sign-off, whose extraction of the
-rerouted nets differs from the estimate, still finds 6 ps. No tool computes
+The hold step aims at 9 ps because its parasitics for the rerouted nets are
+estimates. On release 1.0's nets the step's parasitics are the final
+extraction of release 1.0, on which it read the same +1.734 ps at FF as
+sign-off did. The repair on the routed layout aims at 8 ps, 2 ps above the
+target, since its parasitics are the routed layout's own. No tool computes
 the patch. The copied cones are proved against the new netlist by the
 sign-off command's equivalence check, register by register.
 

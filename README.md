@@ -191,6 +191,10 @@ also needs Rumur (Debian package `rumur`).
 | `make scan-shift`       | scan shift simulation of the placed netlist, every chain          |
 | `make fourstate`        | four-state reset simulation of the RTL in Icarus                  |
 | `make model`            | Murphi models of the credit and rendezvous protocol (outside CI)  |
+| `make eco1`             | ECO 1 on release 1.0's final database: patched copy of the sources (`eco/eco1/*.patch` applied under `build/eco1/src`), its synthesis, the cone copy and placement (`flow/eco1/cones.py`, `patch.tcl`), buffering and hold repair (`hold.tcl`), routing (`route.sh`), then release 1.0's clock and final stages on the ECO's folder; each step saves a database under `build/eco1` |
+| `make signoff-eco1`     | `make eco1`, then `signoff run signoff/sched_eco1.toml` and the project's scripts on the ECO layout (scan shift, four-state on the patched copy, clock report, rule reports, floorplan check, views and their check) |
+| `make eco1-bench`, `make eco1-formal` | signoff's lock, design and bench checks on the patched copy; the ISSUED step proof and its self-test (`eco1-formal-selftest`) |
+| `make eco1-views`, `make eco1-check-views`, `make eco1-image` | hand-off views of the ECO layout and their check; picture with the new cells marked |
 
 The test command is `make ci`. Every stage writes its database under
 `build/sched/` and is redone only when the content of its inputs changes.
@@ -209,3 +213,5 @@ The test command is `make ci`. Every stage writes its database under
 | `doc/`         | specification, interface, review, integration, verification     |
 | `runs/`        | run table and run records                                       |
 | `tests/cases/` | bad inputs that the project's own checks must fail on           |
+| `eco/eco1/`    | ECO 1's RTL and bench patches and the ISSUED proof              |
+| `flow/eco1/`   | ECO 1's steps on release 1.0's database                         |
