@@ -489,3 +489,63 @@ work_ready          32.2      17.1     20.3      11.3
 Register inputs     8.2       5.8      5.3       3.7
 Scan inputs (func)  18.2      14.1     12.1      4.4
 ==================  ========  =======  ========  =======
+
+11 Release 1.1
+==============
+
+Release 1.1 is ECO 1 on release 1.0's layout ("Send scheduler:
+specification", section 14): the register ``ISSUED`` at 0x000C and at least
+6 ps of hold margin at every endpoint. Its views are built by ``make
+eco1-views`` from the final layout of run E3 into ``build/eco1/views`` and
+checked by ``make eco1-check-views``, in the same form as section 10.
+
+11.1 What changes for the chip
+------------------------------
+
+The outline, the pins, their order and layers, the reserved tracks and the
+power entry are those of release 1.0, which the sign-off command's frozen
+check confirms on E3's layout. No cell of release 1.0 moved. The clock tree
+keeps its buffers and places, and 33 registers hang on five of its leaf nets.
+Software that reads ``ISSUED`` can tell release 1.1 from release 1.0, which
+reads 0 at 0x000C, only after at least one work request has been accepted
+since the last ``rst_n``, because 1.1 also reads 0 after a reset or a clear.
+INFO has no free field for a release number.
+
+Scan chain 1 grows from 570 to 603 flops, so a full scan load takes 603
+shift cycles, against 570 in release 1.0. The other chains keep their
+lengths (569 or 570 in the core, 89 on clk_cfg).
+
+11.2 Figures
+------------
+
+The figures of the release 1.1 layout are listed below, from run E3 at the
+commit that records it. Hold is at the worst endpoint of each corner, func
+and shift alike, with the 8 ps uncertainty and 5% OCV.
+
+==========================================  ==============================  =====
+Figure                                      Value                           Run
+==========================================  ==============================  =====
+Setup at SS, func                           +2.2 ps                         E3
+Hold at SS, TT, FF (func and shift)         +17.5, +13.0, +7.2 ps           E3
+Insertion delay and skew at SS              324.8 ps, 62.6 ps               E3
+Insertion delay and skew at FF              223.9 ps, 59.6 ps               E3
+Port skew of clk at SS (bound 58.8 ps)      33.1 ps                         E3
+Static IR drop, VDD and VSS                 1.66%, 1.64%                    E3
+Power (workload)                            54.1 mW                         E3
+Cells on the final layout                   85,983                          E3
+View check                                  every item passes               E3
+==========================================  ==============================  =====
+
+The models of release 1.1 carry, against the block with 5% OCV, the input
+hold optimism below in ps, from ``make eco1-check-views`` on E3's layout.
+The chip keeps these amounts as margin, as for release 1.0 (section 10.3).
+
+==================  =======  =======
+Input group         Hold SS  Hold FF
+==================  =======  =======
+Descriptor inputs   16.9     11.5
+Event inputs        17.2     11.1
+work_ready          20.3     13.1
+Register inputs     6.6      4.3
+Scan inputs (func)  6.4      4.1
+==================  =======  =======

@@ -90,3 +90,67 @@ names escape them, and the routing step's extraction then failed to
 annotate them (1,000 STA-1650 warnings, ``net u_regs.issued[8]$_SDFFE_PP0P_
 not found``). The patch step now creates them in the released form, and the
 steps were run again from the patch.
+
+4 Sign-off
+==========
+
+After the routed repair, release 1.0's clock stage found 22 clock nets above
+the leaf level with wires on M1 to M4 outside the pin access bound, which
+the ECO's two routings had moved, and routed them again with 183
+neighbouring nets freed at 6 pins: 0 router violations, and 0 such nets
+after round 1 (1,788 s). The final stage took 130 s. On that layout
+``signoff run signoff/sched_eco1.toml -j 12 --record`` gave SIGNOFF PASS, 29
+checks, in 2,496 s, and ``make eco1-scripts`` passed every script. The
+figures before and after the ECO are listed below (release 1.0 from run
+R8's sign-off).
+
+==============================  ===============  ===============
+Figure                          Release 1.0      Release 1.1
+==============================  ===============  ===============
+Setup at SS, func               +26.7 ps         +2.2 ps
+Hold at SS (func, shift)        +6.6 ps          +17.5 ps
+Hold at TT (func, shift)        +7.0 ps          +13.0 ps
+Hold at FF (func, shift)        +1.7 ps          +7.2 ps
+Insertion, skew at SS           322.5, 60.1 ps   324.8, 62.6 ps
+Port skew of clk at SS          30.9 ps          33.1 ps
+Clock slew at TT                54.1 ps          54.1 ps
+Static IR drop, VDD / VSS       1.66 / 1.64%     1.66 / 1.64%
+Power                           53.8 mW          54.1 mW
+Cells on the layout             85,281           85,983
+DRC stock markers (not judged)  25,282           25,834
+Cells added, removed            --               885, 183
+Nets rerouted                   --               2,263
+==============================  ===============  ===============
+
+The worst hold paths are listed below in each release, at FF.
+
+.. code-block:: text
+
+   release 1.0  FF  +1.7 ps   u_store.entry_data[2][45] -> u_store.entry_data[3][61]/SI
+   release 1.1  FF  +7.2 ps   desc_data[8] -> u_intake.spare_data[8]/D
+   release 1.1  TT  +13.0 ps  u_issue.work_data[17] -> u_context.g_context[60].large_q[2]/SI
+   release 1.1  SS  +17.5 ps  scan_in[9] -> u_context.g_context[81].large_q[9]/SI
+
+The worst setup path of release 1.1 is ISSUED's increment chain:
+
+.. code-block:: text
+
+   setup/func/SS  0.002192 ns (at least 0),
+     u_regs.issued_pending$_SDFF_PN0_/QN to u_regs.issued[31]$_SDFFE_PP0P_/D
+   next: u_reset_sync_core.clear_stage[1] -> u_context.g_gate[3].u_dynamic_gate.u_icg/ENA  +20.8 ps
+
+The first path of release 1.0 beyond the ECO's own lost 5.9 ps, from +26.7
+to +20.8 ps: the copied cones read the core reset flop
+``u_reset_sync_core.clear_stage[1]``, whose net now has more load. The frozen
+check passed with its exceptions (183 removed cells, 33 added registers),
+and the ECO's goals passed: hold 7.2 ps (at least 6), 885 cells added (at
+most 1,276), 2,263 nets rerouted (at most 2,994).
+
+5 Not run or open
+=================
+
+The release run of 1.1 is reported in the README. The clean rebuild of
+release 1.0 (run R9) was stopped at detailed routing, so ECO 1 started from
+run R8's final database and not from a rebuilt one. The check that the
+committed frozen exceptions match the patch (the end of ``make eco1``) was
+seen to fail once with one name removed from a copy, and it passes on E3.

@@ -9,7 +9,9 @@ databases are recorded in ``r6-eco-restarts-and-clock-joins.rst``; R7, which
 adds the clock stage on R6's ECO database, with its trials T1 to T6 and
 attempts R7a to R7c, in ``r7-clock-stage.rst``; R8, whose clock stage
 routes the nets at crowded clock pins with their neighbours freed, with its
-attempts R8a to R8c, in ``r8-crowded-pins.rst``. Timing is at SS in func mode. Placement figures use estimated
+attempts R8a to R8c, in ``r8-crowded-pins.rst``; R9, release 1.0 rebuilt
+from a clean checkout, in ``r9-clean-rebuild.rst``; E3, ECO 1 on release
+1.0's layout, in ``e3-eco1.rst``. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
@@ -83,4 +85,13 @@ R8     eba4fe1     sign-off,  +26.7     0         +1.7    --        0       85,2
                    and R8c
 R8     eba4fe1     release    +26.7     0         +1.7    --        0       85,281     28,739.4
                    run, 1.0
+R9     eba4fe1     clean      --        --        --      --        --      --         --
+                   rebuild,
+                   stopped
+                   at route
+E3     eba4fe1,    ECO 1,     -20.4     -20.4     +6.2    --        0       --         --
+       eco1        routed,
+                   extracted
+E3     eba4fe1,    sign-off,  +2.2      0         +7.2    --        0       85,983     28,739.4
+       eco1        full, 1.1
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

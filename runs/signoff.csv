@@ -16,3 +16,20 @@ sched,setup_slack_ns,0.026678
 sched,synth_cells,82673
 sched,timed_endpoints,36094
 sched,wire_length_um,762400
+sched_eco1,bench_bank_pair_sends_per_kcycle,1000
+sched_eco1,bench_cycles,20084
+sched_eco1,bench_sends_per_kcycle,1000
+sched_eco1,bench_single_sends_per_kcycle,1000
+sched_eco1,cell_area_um2,10742.4
+sched_eco1,core_area_um2,28739.4
+sched_eco1,die_area_um2,30254.5
+sched_eco1,excepted_endpoints,10880
+sched_eco1,exceptions,20
+sched_eco1,hold_slack_ns,0.007239
+sched_eco1,max_delays_ns,11.176
+sched_eco1,period_ns,1.176
+sched_eco1,power_mw,54.0796
+sched_eco1,setup_slack_ns,0.002192
+sched_eco1,synth_cells,83544
+sched_eco1,timed_endpoints,36227
+sched_eco1,wire_length_um,767564
