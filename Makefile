@@ -191,7 +191,7 @@ early: place
 # its count by module here, which only feeds a report.
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	@echo "ci: function, formal, placement and floorplan checks passed"
+	@echo "ci: function, formal, ECO 1 bench and proof, placement and floorplan checks passed"
 
 ci-function: function formal formal-selftest eco1-bench eco1-formal eco1-formal-selftest
 

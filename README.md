@@ -247,7 +247,7 @@ also needs Rumur (Debian package `rumur`).
 
 | Command                 | What it does                                                      |
 |-------------------------|-------------------------------------------------------------------|
-| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the proof, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks |
+| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the proof, ECO 1's lock, design and bench checks and its ISSUED proof with self-test, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks |
 | `make bench`            | signoff's lock, design and bench checks                           |
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
