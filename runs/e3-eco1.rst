@@ -149,7 +149,10 @@ most 1,276), 2,263 nets rerouted (at most 2,994).
 5 Not run or open
 =================
 
-The release run of 1.1 is reported in the README. The clean rebuild of
+The release run of 1.1, ``signoff run signoff/sched_eco1.toml -j 14
+--release`` at commit 126991b on the same layout, gave SIGNOFF PASS with 30
+checks, the record check among them (19 of 19 figures), in 1,988 s. The
+clean rebuild of
 release 1.0 (run R9) was stopped at detailed routing, so ECO 1 started from
 run R8's final database and not from a rebuilt one. The check that the
 committed frozen exceptions match the patch (the end of ``make eco1``) was

@@ -94,4 +94,6 @@ E3     eba4fe1,    ECO 1,     -20.4     -20.4     +6.2    --        0       --  
                    extracted
 E3     eba4fe1,    sign-off,  +2.2      0         +7.2    --        0       85,983     28,739.4
        eco1        full, 1.1
+E3     eba4fe1,    release    +2.2      0         +7.2    --        0       85,983     28,739.4
+       eco1        run, 1.1
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

@@ -35,8 +35,8 @@ faults and record are not applicable. `runs/signoff.csv` holds its rows
 (`make eco1-scripts`): scan shift through all 16 chains (chain 1 now 603
 flops), the four-state simulation of the patched copy, the clock report,
 the three rule reports at zero, the floorplan check, and the hand-off views
-with their check. The release run of 1.1 was started after the recording
-run and is reported in section Release 1.1 below.
+with their check. The release run of 1.1 passes too (section Release 1.1
+below).
 
 | Target (ECO 1)                                   | Measured                                          | Run, commit |
 |--------------------------------------------------|---------------------------------------------------|-------------|
@@ -134,10 +134,22 @@ IR drop are estimates.
 
 ## Release 1.1
 
-The release run of 1.1, `signoff run signoff/sched_eco1.toml -j 14
---release`, on E3's final layout, was started after the recording run. Its
-result is not yet recorded here, so release 1.1 is not yet made; release
-1.0's section above stays as it is.
+**Release 1.1** of `sched` is commit 126991b with the layout of run E3
+(ECO 1 on release 1.0's layout). The release run, `signoff run
+signoff/sched_eco1.toml -j 14 --release --out build/signoff/sched_eco1_release`,
+ran on E3's final layout at 126991b, in a run of its own after the
+recording one, and gave **SIGNOFF PASS**: 30 checks, the record check among
+them (19 of 19 figures within 2% of the `sched_eco1` rows of
+`runs/signoff.csv`), with antenna, rebuilt, levels and faults not
+applicable, in 1,988 s. Its views are built by `make eco1-views` from that
+layout and are not committed; the integration notes, section 11, give the
+figures the chip needs. Release 1.0's RTL, constraints and flow are
+unchanged, and `signoff/sched.toml` still signs off its layout.
+
+What release 1.1 leaves open: setup at SS has +2.2 ps on ISSUED's increment
+chain; the clean rebuild of release 1.0 (run R9) is not complete, so ECO 1
+was made on run R8's database; the weaknesses of its bench listed under
+Open below.
 
 ## Closed and open
 
