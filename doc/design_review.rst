@@ -160,10 +160,10 @@ E4    A release 1.0 block reads 0 at 0x000C for ever, and a release 1.1     medi
 E5    rst_n falls while cfg_ack is 1 after a read. If the acknowledge data  medium  Section 5.2 states that the acknowledge data has no     resets (stable cfg_rdata
       register were cleared, cfg_rdata could change while cfg_ack is 1.             reset and loads only at an access, as built since       while cfg_ack is 1)
                                                                                     release 1.0.
-E6    rst_n falls while a transfer is offered. If the count took            low     Section 5.2 counts work_valid at the pin, after its     resets (CASE I4); a read
-      work_valid ahead of its reset gate, it could count a request                  reset gate, which is the signal that the ECO's AND      performed in the edges
-      that the packet engine never saw.                                             takes.                                                  before the reset takes
-                                                                                                                                            hold is not made
+E6    rst_n falls while a transfer is offered. If the count took            low     Section 5.2 counts work_valid at the pin, after its     resets (CASE I4); reads
+      work_valid ahead of its reset gate, it could count a request                  reset gate, which is the signal that the ECO's AND      acknowledged up to 4
+      that the packet engine never saw.                                             takes.                                                  clk_cfg cycles after the
+                                                                                                                                            fall (CASE I7)
 E7    A read, a pulse of rst_n and five transfers give a difference of      low     Section 5.2 states that a difference holds only with    none (stated rule)
       4,294,963,205 modulo 2^32, which hides the reset.                             fewer than 2^32 transfers and no rst_n between reads.
 E8    The specification cited a section 14 that did not exist, and chain    low     Section 14 describes the ECO. The 33 registers join     scan shift simulation of

@@ -146,7 +146,12 @@ alone clears the core, including all rings, counts, limits and classes, and
 holds ``cfg_ack`` low until the core leaves reset. A pending access then
 waits and is performed once afterwards. An access that the core completed
 just before ``rst_n`` took hold can still be acknowledged up to 4 cycles of
-clk_cfg after ``rst_n`` falls, and its effect is undone by the reset. While
+clk_cfg after ``rst_n`` falls, and its effect is undone by the reset. The
+register port samples its pins through the second rising edge of clk_cfg
+after ``rst_cfg_n`` falls, so the controller must hold ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` of an access in progress through that edge.
+Otherwise the changed bus can be performed in place of the withdrawn
+access. While
 ``test_mode`` is 1 the resets follow their pins directly. The full behaviour
 is given in "Send scheduler: ports and registers", section 6.
 

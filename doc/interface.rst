@@ -359,7 +359,12 @@ keep counting while ``rst_cfg_n`` alone is low.
 
 An access withdrawn by ``rst_cfg_n`` has been performed in the core whole,
 with its own address and data, or not at all. Neither reset can create or
-repeat an access.
+repeat an access. The port's own clear takes hold at the third rising edge
+of ``clk_cfg`` after ``rst_cfg_n`` falls, and up to then the port still
+samples its pins. The host must therefore keep ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` of a withdrawn access unchanged through the second rising
+edge of ``clk_cfg`` after the fall, as section 5.1 asks of every access. A
+bus changed earlier can be performed in place of the withdrawn access.
 
 The core's in-reset flag reaches the register port through a two-stage
 synchronizer on ``clk_cfg``. An access that the core completed before its

@@ -518,7 +518,9 @@ must lie between the requests certainly counted and those possibly counted
 over that window. Because the count is taken at the work link itself, no
 latency is allowed for, unlike the 8 cycles of the 16-bit counters. Values
 are compared modulo 2^32. ``rst_n`` returns the count to 0, and ``rst_cfg_n``
-does not touch it.
+does not touch it. A read of case I7 that is acknowledged before ``rst_n``
+falls, or within 4 ``clk_cfg`` cycles after it, is checked by the same
+rule against a copy of the record taken as ``rst_n`` falls.
 
 8.2 Changes to the runs
 -----------------------
@@ -535,13 +537,13 @@ backpressure  After the run: case I1.
 invalid       Address 0x000D takes the place of 0x000C in the list of unmapped
               addresses.
 resets        Cases I4 and I5, in the read-back after ``rst_n`` and in the two
-              rounds of single resets.
+              rounds of single resets. Cases I6 and I7 at the end of the run.
 random        Register reads cover 0x0000 to 0x000C, and clears cover the five
               counters.
 sweep         The read-back of reset values includes ``ISSUED``.
 ============  ====================================================================
 
-The new cases print ``CASE I1`` to ``CASE I5``, as below.
+The new cases print ``CASE I1`` to ``CASE I7``, as below.
 
 ====  ============  ================================================================
 Case  Run           Content
@@ -560,7 +562,37 @@ I4    resets        A read in traffic, ``rst_n`` and a read of 0 after it. In ea
 I5    resets        A read requested after ``rst_n`` falls, which waits and is
                     performed after the release (reads 0). A read with
                     ``cfg_req`` already high at edge 1 after ``rst_cfg_n`` rises.
+I6    resets        Six clears of ``ISSUED`` with no traffic, withdrawn by
+                    ``rst_cfg_n`` 1, 6, 11, 21, 31 and 41 ns after ``cfg_req``
+                    rises. Before each, 3 requests are sent. The two reads that
+                    follow must both give the count before the clear, or both 0.
+                    A clear that is acknowledged before the reset must read 0.
+                    At least one clear must be withdrawn.
+I7    resets        Four reads of ``ISSUED`` with no traffic, with ``rst_n``
+                    falling 20, 28, 36 and 44 ``clk`` edges after ``cfg_req``
+                    rises, each after 3 requests. A read acknowledged before the
+                    fall or within 4 ``clk_cfg`` cycles after it must give the
+                    count before the reset (section 8.1), one acknowledged after
+                    the release must give 0, and a read after the release must
+                    give 0. At least one read must be acknowledged after the
+                    fall.
 ====  ============  ================================================================
+
+Case I6 withdraws its clears as case S2 withdraws register writes, at six
+of the same points. Case I7 asserts ``rst_n`` as case L1 does, a number of
+``clk`` edges after ``cfg_req`` rises and part of a period more. An access
+counts as acknowledged when the bench samples ``cfg_ack`` high at a rising
+edge of ``clk_cfg``, one period after the pin rises. In a trace of the
+resets run, with displays of ``cfg_ack`` and ``rst_n`` added to the bench,
+an undisturbed access raises ``cfg_ack`` 45 ns after ``cfg_req``, and case
+I3 places the edge that performs it about 19 ``clk`` edges (22 ns) after
+``cfg_req``. The points of I6 therefore lie before the ``clk_cfg`` edge
+that samples ``cfg_req`` (1 ns), after it (6 and 11 ns), just before the
+performing edge (21 ns), while the acknowledge crosses to ``clk_cfg`` (31
+ns) and 4 ns before ``cfg_ack`` would rise (41 ns). In the same trace the
+first three reads of I7 raise ``cfg_ack`` 20.8, 12.2 and 3.3 ns after
+``rst_n`` falls, and the fourth 6.1 ns before it, so that ``cfg_ack`` is
+high as ``rst_n`` falls.
 
 8.3 Clear against a request
 ---------------------------
@@ -608,42 +640,55 @@ Edge of an access           Two accesses that start where the edges of the two c
 One cycle ahead             The edge up to which a read counts is the one before the edge
                             that performs the read.
 Read across ``rst_n``       A read requested after ``rst_n`` falls is performed after the
-                            release and counts only requests transferred after it.
+                            release and counts only requests transferred after it. A read
+                            acknowledged before ``rst_n`` falls, or within 4 ``clk_cfg``
+                            cycles after it, was performed before the reset took hold.
+Bus in a withdrawal         The host holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` while
+                            ``rst_cfg_n`` withdraws an access and only ``cfg_req`` falls,
+                            as in case S2, which meets the hold through the second
+                            ``clk_cfg`` edge after the fall that "Send scheduler: ports
+                            and registers", section 6.1, asks of the host (section 8.8).
 ==========================  ==================================================================
 
 8.5 Results
 -----------
 
-All twelve runs pass on the patched copy in run ``tb_2`` (``signoff run
+All twelve runs pass on the patched copy in run ``bench_2`` (``signoff run
 signoff/sched_eco1.toml --only lock,design,bench -j 2``), with
 ``sends_per_kcycle`` 1000 and ``single_sends_per_kcycle`` 1000 as before.
 Release 1.0's bench on release 1.0's RTL passes unchanged in run ``tb10_1``
 (``signoff run signoff/sched.toml --only lock,design,bench -j 2``) with the
-same figures. The table below gives the cycles and wall times of both, taken
-on a machine under a load average of 6 to 16 on 15 cores.
+same figures. The table below gives the cycles and wall times of both. Run
+``tb10_1`` was taken under a load average of 6 to 16 on 15 cores, and run
+``bench_2`` under about 4 to 6.
 
 ===============  ==============  ==============  ============  ============
 Run              Cycles, 1.0     Cycles, ECO 1   Time, 1.0     Time, ECO 1
 ===============  ==============  ==============  ============  ============
-workload         17,688          20,084          2.1 s         2.1 s
-weights          8,789           8,789           0.8 s         0.8 s
-backpressure     13,598          13,675          1.6 s         1.2 s
-bank_pair        10,512          10,512          1.5 s         1.0 s
-full_ring        20,682          20,682          2.2 s         2.0 s
-credit           17,221          17,374          1.5 s         1.8 s
+workload         17,688          20,084          2.1 s         1.5 s
+weights          8,789           8,789           0.8 s         0.7 s
+backpressure     13,598          13,675          1.6 s         1.0 s
+bank_pair        10,512          10,512          1.5 s         0.9 s
+full_ring        20,682          20,682          2.2 s         1.5 s
+credit           17,221          17,374          1.5 s         1.2 s
 rendezvous       2,323           2,552           0.3 s         0.2 s
-invalid          106,158         106,541         12.2 s        12.3 s
-resets           125,826         127,042         9.9 s         10.7 s
-random, seed 1   36,336          36,413          3.7 s         3.3 s
+invalid          106,158         106,541         12.2 s        9.2 s
+resets           125,826         129,585         9.9 s         8.7 s
+random, seed 1   36,336          36,413          3.7 s         2.5 s
 random, seed 2   37,731          37,808          3.8 s         3.0 s
-sweep            160,082         160,252         16.0 s        13.6 s
-all              556,946         561,724         55 s          52 s
+sweep            160,082         160,252         16.0 s        11.6 s
+all              556,946         564,267         55 s          42 s
 ===============  ==============  ==============  ============  ============
 
-The patch adds 4,778 cycles (0.9%), most of them in cases I2 and I3. The
-sign-off command reports 52 s for the ECO runs and 55 s for release 1.0's in
-these two runs, against the guideline of 40 s, so the wall time follows the
-load and not the patch. The case lines of run ``tb_2`` read as follows.
+The patch adds 7,321 cycles (1.3%), most of them in cases I2 and I3 of the
+workload run and in cases I4 to I7 of the resets run. Cases I6 and I7 add
+2,543 cycles. Run ``bench_1``, the same check on the bench without them,
+made about half an hour before run ``bench_2`` under a load average of
+about 3, counted 127,042 cycles and 8.4 s for the resets run and 40 s for
+all runs, against 129,585 cycles, 8.7 s and 42 s in run ``bench_2``. The
+guideline is 40 s, and the wall time follows the load more than the patch.
+Run ``tb_2``, on the bench before cases I6 and I7 and under the load of run
+``tb10_1``, took 52 s. The case lines of run ``bench_2`` read as follows.
 
 ====  ====================================================================
 Case  Result
@@ -657,12 +702,18 @@ I4    411 in traffic and 0 after ``rst_n``; 1,790 and 1,872 after
       ``rst_cfg_n``, equal to the requests since ``rst_n``
 I5    0 from the read waiting in ``rst_n``, acknowledged 36 cycles after
       the release; 343 from the read at edge 1 after ``rst_cfg_n``
+I6    3 of 3 after the clear withdrawn at 1 ns, which was not performed;
+      0 after those at 6, 11, 21, 31 and 41 ns, which were; the second
+      read equal to the first each time
+I7    3, the count before the reset, from reads sampled as acknowledged
+      30.8, 22.2, 13.3 and 3.9 ns after ``rst_n`` fell; 0 after each
+      release
 ====  ====================================================================
 
 8.6 Coverage
 ------------
 
-The coverage check of run ``tb_mut_2`` (``signoff run
+The coverage check of run ``bench_mut_1`` (``signoff run
 signoff/sched_eco1.toml --only lock,design,bench,coverage,mutants -j 2``)
 reaches 100% (509 of 509) of the patched RTL's lines and 100% (216 of 216)
 of its branches, with nothing listed as uncovered. It notes 2 points in
@@ -671,7 +722,7 @@ constant functions, which are not counted.
 8.7 Mutants
 -----------
 
-The default draw of run ``tb_mut_2`` catches 28 of 30 over all modules (one
+The default draw of run ``bench_mut_1`` catches 28 of 30 over all modules (one
 more proved equivalent, one set aside) and 17 of 20 in control logic, the
 same counts as release 1.0's bench on release 1.0's RTL (section 7.1). The
 five survivors are the changes of section 7.3 for the default draw, with
@@ -697,9 +748,18 @@ at its first counter read-back::
 
    FAIL 1168.1 ns cycle 993: ISSUED reads 920, expected 8 to 8
 
-No other change to the counter was drawn, so the draw of ``--seed 2`` was
-not run on this bench. Two local mutants of the counter were built
-instead, on the patched copy, and run on the workload and resets runs. Both
+The draw of ``--seed 2`` was run on the patched copy with the bench as it
+stood before cases I6 and I7, in run ``eco1_mut_seed2`` (``signoff run
+signoff/sched_eco1.toml --only lock,design,mutants --seed 2 -j 2``). It
+catches 26 of 30 over all modules and 18 of 20 in control logic, with one
+more in each proved equivalent, the counts of release 1.0's bench on that
+draw (section 7.1). Its six survivors are the seed 2 changes of section
+7.3, numbered 0, 93 and 100 as there and 20, 25 and 26 in place of 19, 24
+and 25. Its one mutant in the ECO's logic is again ``work_valid`` stuck at
+1 in the count enable (number 13), which the rendezvous run catches.
+
+Two local mutants of the counter were also built on the patched copy and
+run on the workload and resets runs. Both
 read within the range of section 8.1 at every read, and only case I3
 catches them, as the table below shows.
 
@@ -711,6 +771,29 @@ in the transfer register, so it is counted    it (expected 566)
 A read also counts the request waiting in     84 in the stream (expected 83), 566 after
 the transfer register                         it (expected 565)
 ============================================  ==========================================
+
+Cases I6 and I7 were each seen to fail on a local change of the RTL. Each
+change was made in a scratch copy of ``build/eco1/src``, which was built
+with the Verilator command and make step that the bench check of run
+``bench_2`` logged, with the copy's paths in place of the patched copy's.
+Only the resets run was simulated, with the plusargs of the check
+(``+verilator+seed+1 +test=resets +period_ns=1.176``).
+
+A write to ``ISSUED`` that loads its data, as a read-write register would,
+in place of clearing the count, fails case I6 at every point where the
+clear is performed, the first of them being::
+
+   FAIL 150008.1 ns cycle 127558: clear of ISSUED withdrawn by rst_cfg_n 6.0 ns after cfg_req: reads 164677161 and 164677161, expected 6 or 0
+
+Case I7 then fails at its first point too, because the wrong count carries
+over to it. An acknowledge data register that the core reset clears fails
+case I7 at the three reads whose ``cfg_ack`` rises after ``rst_n`` falls,
+and no other case of the run::
+
+   FAIL 151468.1 ns cycle 128799: read of ISSUED with rst_n 20 edges after cfg_req: acknowledged 30.8 ns after rst_n fell, reads 0 (expected 3 to 3), 0 after the release
+
+The fourth read still returns 3 on that copy, because its ``cfg_ack`` and
+``cfg_rdata`` were loaded before ``rst_n`` fell.
 
 8.8 Not checked
 ---------------
@@ -726,7 +809,26 @@ The items below are not checked by the ECO 1 bench.
   reading of section 8.4. A design that performs writes and reads at
   different edges could fail I3 while meeting the specification, and the
   case would then have to be read again.
-* A clear of ``ISSUED`` withdrawn by ``rst_cfg_n``, and a read of ``ISSUED``
-  acknowledged within 4 ``clk_cfg`` cycles after ``rst_n`` falls. The resets
-  run makes both kinds of access to ``CTX_LIMIT`` only.
+* A withdrawal in which the host changes ``cfg_we``, ``cfg_addr`` or
+  ``cfg_wdata`` as well as ``cfg_req``. The register port samples
+  ``cfg_req`` at one ``clk_cfg`` edge and the other three at the next, so
+  a change between the two edges is performed. A trial of the resets run
+  whose withdrawn accesses (case S2 and an early form of case I6) changed
+  the bus to a write of ``DROPPED_DESC`` as ``rst_cfg_n`` fell failed at
+  every withdrawal 6 to 11 ns after ``cfg_req`` rose. ``DROPPED_DESC`` was
+  cleared, an access that the host never presented with ``cfg_req`` high,
+  and the access itself was not performed. Such a host breaks the hold
+  through the second ``clk_cfg`` edge after the fall that "Send scheduler:
+  ports and registers", section 6.1, now states, and the bench holds the
+  bus (section 8.4). A port that took the bus at the edge that samples
+  ``cfg_req`` would not need the hold, but that would change the RTL of
+  releases 1.0 and 1.1.
+* A withdrawn clear or a read across ``rst_n`` in traffic. Cases I6 and I7
+  run with no requests, so each read has exactly one allowed value. The
+  count is 3 to 6, so a clear that left bits 3 and above would not be seen.
+  Only the first point of I6 leaves the count, since every later point
+  follows the edge that samples ``cfg_req``.
+* Offsets 1 and 2 of the withdrawn writes of case S2 both assert
+  ``rst_cfg_n`` 6 ns after ``cfg_req`` rises, so its 24 offsets give 23
+  points. Case I6 uses offset 1 and not offset 2.
 * Gate-level runs of the patched bench.

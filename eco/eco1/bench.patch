@@ -182,18 +182,20 @@
    end
  
    // ---------------------------------------------------------------------------
-@@ -218,6 +227,10 @@
+@@ -218,6 +227,12 @@
    longint      core_low_cycle   = -1000;
    realtime     core_low_time    = -1000.0;
    realtime     core_high_time   = 0.0;
 +  longint      core_high_cycle  = 0;
 +  longint      sends_at_core_low = 0;
++  issued_counter issued_at_core_low;
++  realtime     withdrawal_delay = 0.0;
 +  longint      cfg_request_cycle = 0;
 +  bit          cfg_start_now    = 1'b0;
  
    initial begin
      foreach (owed[c])
-@@ -429,6 +442,7 @@
+@@ -429,6 +444,7 @@
        if (rdv_valid === 1'b1 && int'(rdv_ctx) == trace_ctx)
          $display("TRACE %0d rendezvous %0d", cycle, rdv_kind);
        if (work_valid === 1'b1 && work_ready === 1'b1) begin
@@ -201,7 +203,7 @@
          message = model.check_request(work_data, cycle);
          if (message != "")
            fail(message);
-@@ -492,13 +506,16 @@
+@@ -492,13 +508,16 @@
    always @(negedge rst_n) begin
      core_low_cycle = cycle;
      core_low_time  = $realtime;
@@ -220,7 +222,7 @@
  
    always @(negedge rst_cfg_n) begin
      #0.001;
-@@ -716,8 +733,12 @@
+@@ -716,8 +735,12 @@
      longint request_cycle;
      int     waited;
  
@@ -235,7 +237,7 @@
      while (cfg_busy)
        @(negedge clk_cfg);
      cfg_busy    = 1'b1;
-@@ -727,6 +748,7 @@
+@@ -727,6 +750,7 @@
      cfg_req     = 1'b1;
      access_open = 1'b1;
      request_cycle = cycle;
@@ -243,7 +245,7 @@
      if (write && !raw)
        model.write_begin(address, data, request_cycle);
      if (trace_ctx >= 0)
-@@ -796,11 +818,74 @@
+@@ -796,11 +820,74 @@
    endtask
  
    task automatic check_counters();
@@ -319,7 +321,7 @@
    // Sequencing
    // ---------------------------------------------------------------------------
  
-@@ -904,9 +989,13 @@
+@@ -904,9 +991,13 @@
    endtask
  
    task automatic run_workload();
@@ -336,7 +338,7 @@
  
      case_begin();
      reg_write(ADDR_CLASS_ENABLE, 0);
-@@ -953,6 +1042,7 @@
+@@ -953,6 +1044,7 @@
      lone = feed_contexts[5];
      feed_on = 1'b0;
      drain(4000, "workload drain");
@@ -344,7 +346,7 @@
      feed_contexts.delete();
      feed_contexts.push_back(lone);
      feed_large_percent = 0;
-@@ -965,6 +1055,101 @@
+@@ -965,6 +1057,101 @@
      check_counters();
      case_end("O5", multi >= 1000 && single >= 500,
               $sformatf("sends_per_kcycle %0d single_sends_per_kcycle %0d", multi, single));
@@ -446,7 +448,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1143,6 +1328,15 @@
+@@ -1143,6 +1330,15 @@
      foreach (contexts[i])
        check_state(contexts[i]);
      case_end("O2", 1'b1, $sformatf("%0d requests through high, random and stalled work_ready", sends_total));
@@ -462,7 +464,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1595,7 +1789,7 @@
+@@ -1595,7 +1791,7 @@
      reg_write(ADDR_CLASS_WEIGHT, 32'h0201_0304);
      set_limit(127, 200);
      set_class(127, 3);
@@ -471,7 +473,187 @@
                   16'h1003, 16'h11FF, 16'h1200, 16'h1201, 16'h1202, 16'h13FC, 16'h8000, 16'hFFFF};
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], 32'hFFFF_FFFF);
-@@ -1789,6 +1983,11 @@
+@@ -1723,20 +1919,25 @@
+     auto_credit     = 1'b0;
+   endtask
+ 
+-  // Sends one write and asserts a reset part of the way through it
+-  task automatic interrupted_write(bit core, int offset_steps, int ctx, logic [31:0] value,
+-                                   output longint ack_cycle, output bit acked, output realtime ack_time);
+-    int waited;
+-    acked    = 1'b0;
+-    ack_time = 0.0;
++  // Sends one access and asserts a reset part of the way through it
++  task automatic interrupted_access(bit core, int offset_steps, bit write, logic [15:0] address,
++                                    logic [31:0] value, output logic [31:0] read_data, output longint ack_cycle,
++                                    output bit acked, output realtime ack_time);
++    int      waited;
++    realtime request_time;
++    acked     = 1'b0;
++    ack_time  = 0.0;
++    read_data = 'x;
+     fork
+       begin
+         @(negedge clk_cfg);
+-        cfg_we      = 1'b1;
+-        cfg_addr    = context_address(ctx, 0);
++        cfg_we      = write;
++        cfg_addr    = address;
+         cfg_wdata   = value;
+         cfg_req     = 1'b1;
+         access_open = 1'b1;
++        request_time      = $realtime;
++        cfg_request_cycle = cycle;
+         waited = 0;
+         do begin
+           @(posedge clk_cfg);
+@@ -1748,6 +1949,7 @@
+           acked     = 1'b1;
+           ack_time  = $realtime;
+           ack_cycle = cycle;
++          read_data = cfg_rdata;
+         end
+         @(negedge clk_cfg);
+         cfg_req = 1'b0;
+@@ -1764,6 +1966,7 @@
+           repeat (offset_steps) @(posedge clk);
+           #(period_ns * (0.15 + 0.1 * (offset_steps % 7)));
+           rst_n = 1'b0;
++          issued_at_core_low = new model.issued;
+           model.reset(cycle);
+           repeat (32) @(negedge clk);
+           rst_n = 1'b1;
+@@ -1773,6 +1976,7 @@
+           #(offset_steps % 2 == 0 ? 1.0 : 6.0);
+           rst_cfg_n = 1'b0;
+           cfg_req   = 1'b0;
++          withdrawal_delay = $realtime - request_time;
+           repeat (4) @(negedge clk_cfg);
+           rst_cfg_n = 1'b1;
+         end
+@@ -1780,6 +1984,121 @@
+     join
+   endtask
+ 
++  // Clears of ISSUED withdrawn by rst_cfg_n, with no traffic. A clear that
++  // is acknowledged all the same must have been performed.
++  task automatic issued_withdrawn_clear(int ctx);
++    int          offsets[$] = '{0, 1, 3, 5, 7, 9};
++    int          wrong = 0;
++    int          withdrawn = 0;
++    logic [31:0] unused_data;
++    logic [31:0] first_value;
++    logic [31:0] second_value;
++    longint      request_cycle;
++    longint      ack_cycle;
++    longint      count;
++    longint      target;
++    bit          acked;
++    bit          allowed;
++    realtime     ack_time;
++    string       outcomes = "";
++
++    case_begin();
++    auto_credit = 1'b1;
++    ready_mode  = 0;
++    set_limit(ctx, 16);
++    foreach (offsets[i]) begin
++      target = sends_context[ctx] + 3;
++      for (int j = 0; j < 3; j++)
++        post(ctx, 64);
++      wait_sends(ctx, target, 200, "ISSUED before a withdrawn clear");
++      step(20);
++      count = model.issued.upper(cycle);
++
++      interrupted_access(1'b0, offsets[i], 1'b1, ADDR_ISSUED, $urandom, unused_data, ack_cycle, acked, ack_time);
++      request_cycle = cfg_request_cycle;
++      reg_read(ADDR_ISSUED, first_value);
++      if (first_value == 0)
++        model.write_end(ADDR_ISSUED, 0, request_cycle, cycle);
++      issued_read(second_value, ack_cycle);
++
++      if (!acked)
++        withdrawn++;
++      allowed = count != 0 && second_value == first_value && (first_value == 0 || (!acked && first_value == count));
++      if (outcomes != "")
++        outcomes = {outcomes, ", "};
++      outcomes = {outcomes, $sformatf("%0d ns %0d of %0d", int'(withdrawal_delay), first_value, count)};
++      if (acked)
++        outcomes = {outcomes, " (acknowledged)"};
++      if (!allowed) begin
++        wrong++;
++        fail($sformatf("clear of ISSUED %0s %0.1f ns after cfg_req: reads %0d and %0d, expected %0s",
++                       acked ? "acknowledged before rst_cfg_n" : "withdrawn by rst_cfg_n", withdrawal_delay,
++                       first_value, second_value, acked ? "0" : $sformatf("%0d or 0", count)));
++      end
++    end
++    case_end("I6", wrong == 0 && withdrawn != 0,
++             $sformatf("clear of ISSUED withdrawn by rst_cfg_n after cfg_req rises, reads: %s", outcomes));
++  endtask
++
++  // Reads of ISSUED performed before rst_n falls return the count before
++  // the reset, also when acknowledged after the fall. A read performed after
++  // the release returns 0.
++  task automatic issued_read_in_reset(int ctx);
++    int          offsets[$] = '{20, 28, 36, 44};
++    int          wrong = 0;
++    int          late = 0;
++    logic [31:0] value;
++    logic [31:0] after_value;
++    longint      request_cycle;
++    longint      ack_cycle;
++    longint      low;
++    longint      high;
++    longint      target;
++    bit          acked;
++    bit          allowed;
++    realtime     ack_time;
++    string       outcomes = "";
++
++    case_begin();
++    foreach (offsets[i]) begin
++      set_limit(ctx, 16);
++      target = sends_context[ctx] + 3;
++      for (int j = 0; j < 3; j++)
++        post(ctx, 64);
++      wait_sends(ctx, target, 200, "ISSUED before a read across rst_n");
++      step(20);
++
++      interrupted_access(1'b1, offsets[i], 1'b0, ADDR_ISSUED, 0, value, ack_cycle, acked, ack_time);
++      request_cycle = cfg_request_cycle;
++      step(4);
++      issued_read(after_value, ack_cycle);
++
++      if (acked && ack_time <= core_low_time + 4.0 * cfg_period_ns) begin
++        low     = issued_at_core_low.lower(request_cycle + 1);
++        high    = issued_at_core_low.upper(ack_cycle);
++        allowed = issued_at_core_low.allows(value, request_cycle + 1, ack_cycle);
++        if (ack_time > core_low_time)
++          late++;
++      end else begin
++        low     = model.issued.lower(request_cycle + 1);
++        high    = model.issued.upper(ack_cycle);
++        allowed = acked && ack_time >= core_high_time && model.issued.allows(value, request_cycle + 1, ack_cycle);
++      end
++      if (outcomes != "")
++        outcomes = {outcomes, ", "};
++      outcomes = {outcomes, $sformatf("%0.1f ns %0d of %0d", ack_time - core_low_time, value, high)};
++      if (!allowed || after_value != 0) begin
++        wrong++;
++        fail($sformatf("read of ISSUED with rst_n %0d edges after cfg_req: %0s %0.1f ns after rst_n fell, reads %0d (expected %0d to %0d), %0d after the release",
++                       offsets[i], acked ? "acknowledged" : "not acknowledged", ack_time - core_low_time, value,
++                       low, high, after_value));
++      end
++    end
++    case_end("I7", wrong == 0 && late != 0,
++             $sformatf("read of ISSUED acknowledged after rst_n falls, reads: %s; %0d of %0d within 4 clk_cfg cycles of the fall, 0 after each release",
++                       outcomes, late, offsets.size()));
++  endtask
++
+   task automatic run_resets();
+     int          contexts[$];
+     int          wrong;
+@@ -1789,6 +2108,11 @@
      longint      ack_cycle;
      bit          acked;
      realtime     ack_time;
@@ -483,7 +665,7 @@
  
      // Context 9 trace: stale slots never reappear
      case_begin();
-@@ -1861,7 +2060,33 @@
+@@ -1861,7 +2185,33 @@
      ready_percent      = 70;
      step(600);
      stop_for_reset();
@@ -518,7 +700,7 @@
      step(30);
      ready_mode = 0;
      step(30);
-@@ -1877,6 +2102,7 @@
+@@ -1877,6 +2227,7 @@
      for (int round = 0; round < 2; round++) begin
        scramble(contexts, 400);
        stop_for_reset();
@@ -526,7 +708,7 @@
        fork
          core_reset(32);
          begin
-@@ -1887,17 +2113,35 @@
+@@ -1887,17 +2238,35 @@
        after_core_reset(contexts, "traffic after rst_n");
        settle(3000, "after rst_n");
  
@@ -562,7 +744,7 @@
  
        scramble(contexts, 400);
        stop_for_reset();
-@@ -1909,6 +2153,13 @@
+@@ -1909,6 +2278,13 @@
        settle(3000, "after both resets");
      end
      case_end("L1", 1'b1, "rst_n, rst_cfg_n and both at minimum length from random states, two rounds");
@@ -576,7 +758,38 @@
  
      // rst_n at offsets within a clk cycle while descriptors stream. The
      // descriptor on the link at the reset is held and taken at edge 4.
-@@ -2103,7 +2354,7 @@
+@@ -2021,7 +2397,8 @@
+         set_limit(ctx, 7);
+         if (parity != 0)
+           reg_check(ADDR_INFO);
+-        interrupted_write(1'b1, offset, ctx, value, ack_cycle, acked, ack_time);
++        interrupted_access(1'b1, offset, 1'b1, context_address(ctx, 0), value, read_value, ack_cycle, acked,
++                           ack_time);
+         step(4);
+         reg_read(context_address(ctx, 0), read_value);
+         points++;
+@@ -2072,7 +2449,8 @@
+         if (parity != 0)
+           reg_check(ADDR_INFO);
+         old_value = model.config_value(context_address(ctx, 0));
+-        interrupted_write(1'b0, offset, ctx, value, ack_cycle, acked, ack_time);
++        interrupted_access(1'b0, offset, 1'b1, context_address(ctx, 0), value, read_value, ack_cycle, acked,
++                           ack_time);
+         reg_read(context_address(ctx, 0), read_value);
+         points++;
+         if (read_value !== old_value && read_value !== value) begin
+@@ -2090,6 +2468,10 @@
+       end
+     case_end("S2", wrong == 0, $sformatf("rst_cfg_n at %0d points across a register write: whole or not at all",
+                                          points));
++
++    // ISSUED against a reset within the access
++    issued_withdrawn_clear(99);
++    issued_read_in_reset(99);
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -2103,7 +2485,7 @@
      if (choice < 30)
        reg_check(context_address(ctx, $urandom_range(2, 0)));
      else if (choice < 40)
@@ -585,7 +798,7 @@
      else if (choice < 58)
        set_limit(ctx, $urandom_range(40, 0));
      else if (choice < 68)
-@@ -2115,7 +2366,7 @@
+@@ -2115,7 +2497,7 @@
      else if (choice < 92)
        reg_write(ADDR_RDV_THRESHOLD, $urandom_range(6000, 100));
      else if (choice < 96)
@@ -594,7 +807,7 @@
      else
        reg_write(16'($urandom_range(16'hFFFF, 16'h1200)), $urandom);
    endtask
-@@ -2212,7 +2463,7 @@
+@@ -2212,7 +2594,7 @@
  
    // Every register, with each context's three registers
    task automatic check_all_registers();
@@ -603,7 +816,7 @@
        reg_check(16'(address));
      for (int c = 0; c < NUM_CONTEXTS; c++)
        for (int field = 0; field < 3; field++)
-@@ -2636,7 +2887,7 @@
+@@ -2636,7 +3018,7 @@
      step(4);
  
      case (test_name)

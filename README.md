@@ -40,9 +40,9 @@ below).
 
 | Target (ECO 1)                                   | Measured                                          | Run, commit |
 |--------------------------------------------------|---------------------------------------------------|-------------|
-| ISSUED at 0x000C, read-only, write-clear, wraps at 2^32 | 12 bench runs pass on the patched copy, ISSUED checked in each and in cases I1 to I5; step proof of the count with the wrap covered (`make eco1-formal`) | E3 sign-off; proof at df0f1cc |
+| ISSUED at 0x000C, read-only, write-clear, wraps at 2^32 | 12 bench runs pass on the patched copy, ISSUED checked in each and in cases I1 to I5; cases I6 and I7 (a clear withdrawn by `rst_cfg_n`, reads acknowledged after `rst_n` falls) added after the release and passing in `make eco1-bench`; step proof of the count with the wrap covered (`make eco1-formal`) | E3 sign-off; I6 and I7 on the bench of this commit; proof at df0f1cc |
 | Throughput 1000 and 1000                         | 1000 and 1000                                     | E3 sign-off |
-| Coverage and mutants on the patched copy         | 100% of lines and branches; 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), no survivor in the ECO's logic | E3 sign-off |
+| Coverage and mutants on the patched copy         | 100% of lines and branches; 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), no survivor in the ECO's logic; on the draw of `--seed 2` 26 of 30 and 18 of 20, as for release 1.0, no survivor in the ECO's logic ("Send scheduler: verification", section 8.7) | E3 sign-off; seed 2 at 457e113 |
 | Hold at least +6 ps at SS, TT and FF, func and shift | +17.5 ps SS, +13.0 ps TT, +7.2 ps FF, in func and in shift (release 1.0: +6.6, +7.0, +1.7) | E3 sign-off |
 | Setup at SS at or above 0                        | +2.2 ps, ISSUED's increment chain from `issued_pending`; the next path, a release 1.0 path, +20.8 ps | E3 sign-off |
 | Frozen: ports, pins, pin order, outline, placement, clock tree | pass; the 183 dead gates removed and the 33 added registers are excepted by name | E3 sign-off |
@@ -218,12 +218,22 @@ Open:
   without its concurrent assertion on write_ctx (yosys-slang does not read
   it); bench case I3 predicts the clear's edge from a calibration that
   assumes two accesses with equal clock interleaving perform at the same
-  edge; a clear withdrawn by rst_cfg_n and a read acknowledged in the 4
-  clk_cfg cycles after rst_n falls are not tested for ISSUED; the mutant
-  second draw was not run on the patched copy. In run E3 the routed
+  edge; cases I6 and I7 (added after release 1.1) run with no traffic and
+  counts of 3 to 6, and only one of I6's six withdrawal points leaves the
+  count uncleared. In run E3 the routed
   repair's second routing (after DRT-1231) was started by hand from the
   saved routed layout, the path that the step takes on its own, and the
   routing step's stamp was written for it.
+- Register port in a withdrawal: the port samples `cfg_we`, `cfg_addr` and
+  `cfg_wdata` one `clk_cfg` edge after `cfg_req`, and keeps sampling its
+  pins until its own clear takes hold at the third edge after `rst_cfg_n`
+  falls. A bench trial whose host changed the bus to a write of
+  DROPPED_DESC as `rst_cfg_n` fell had DROPPED_DESC cleared and the
+  withdrawn access dropped. "Send scheduler: ports and registers", section
+  6.1, and the integration notes now state that the host holds the bus
+  through the second `clk_cfg` edge after the fall; the RTL of releases 1.0
+  and 1.1 is unchanged, and a port that took the bus with `cfg_req` would
+  need an RTL change.
 - The crowding over the centre of the context table is smaller but not
   gone: the arbiter's gathering of ready bits and broadcast of grants and
   the E1 read of the event path (finding R9 of the design review), with the
