@@ -52,3 +52,6 @@ layout and the project's scripts were not run in R9. The claim that release
 1.0 rebuilds from a clean checkout therefore rests, for those stages, on
 run R8, whose stages after the repair on the routes ran from the same
 inputs. The full rebuild is to be run alone on the machine, at 12 threads.
+
+Run R10 ran that rebuild to the end, alone on the machine (run record
+"Run R10").

@@ -10,7 +10,9 @@ adds the clock stage on R6's ECO database, with its trials T1 to T6 and
 attempts R7a to R7c, in ``r7-clock-stage.rst``; R8, whose clock stage
 routes the nets at crowded clock pins with their neighbours freed, with its
 attempts R8a to R8c, in ``r8-crowded-pins.rst``; R9, release 1.0 rebuilt
-from a clean checkout, in ``r9-clean-rebuild.rst``; E3, ECO 1 on release
+from a clean checkout and stopped at detailed routing, in
+``r9-clean-rebuild.rst``; R10, the same rebuild run to the end alone, in
+``r10-clean-rebuild.rst``; E3, ECO 1 on release
 1.0's layout, in ``e3-eco1.rst``. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
@@ -89,6 +91,10 @@ R9     eba4fe1     clean      --        --        --      --        --      --  
                    rebuild,
                    stopped
                    at route
+R10    eba4fe1     clean      +26.7     0         +1.7    --        0       85,281     28,739.4
+                   rebuild,
+                   sign-off,
+                   full
 E3     eba4fe1,    ECO 1,     -20.4     -20.4     +6.2    --        0       --         --
        eco1        routed,
                    extracted

@@ -108,7 +108,7 @@ SS unless named.
 | About 48,000 cells                              | 82,681 synthesized (see sizing below), 85,281 on the final layout | R6, dead408 |
 | Global routing without overflow                 | 0 at the platform's 0.25 derate on every layer (usage 35.6%) | R6, 33d4af1 |
 | Detailed routing without violations             | 0 after five passes, 1 h 34 min at 12 threads (34,586 after the first); ECO routing 0; clock stage 0 in each of its three routings (nine, seven and one passes) | R6, 0f6e637 and 49751c6; R8, 2329106 |
-| `make signoff` from a clean checkout            | run R9 (clean clone of d16fe66, empty build folder, 12 threads) rebuilt every stage through the repair on the routes byte-equal to R8's databases in 5,149 s beside ECO 1's runs; stopped at detailed routing for memory, so the full time is not measured (open) | R9, d16fe66 |
+| `make signoff` from a clean checkout            | exit 0 in 23,684 s (6 h 35 min) at 12 threads from a fresh clone with empty build and home folders: SIGNOFF PASS (28 checks, record 19 of 19 among them) and every project script passes; every database byte-equal to R8's (stage times in run record "Run R10") | R10, 457e113 |
 
 ## Release
 
@@ -124,10 +124,14 @@ takes (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) are built by
 `make views` from that layout and are not committed; the integration notes
 (`doc/integration.rst`) give the figures the chip needs.
 
+Release 1.0 rebuilds from its sources: run R10, `make signoff THREADS=12`
+in a fresh clone of 457e113 with empty build and home folders, ended with
+exit 0 in 23,684 s (6 h 35 min), SIGNOFF PASS and every project script passing,
+and each of its databases is byte-equal to R8's (the SPEF and GDS apart
+from their dates).
+
 What the release leaves open, each with its figure and cause (details
-under Open below): the time of a full `make signoff` from a clean checkout
-is not measured (run R9 rebuilt the stages through the repair on the routes
-byte-equal to R8's and was stopped at detailed routing); hold at FF has +1.7
+under Open below): hold at FF has +1.7
 ps of margin on a scan hop, which release 1.1 raises; the SRAM's timing and
 power come from its typical-only model, so paths into the macros, power and
 IR drop are estimates.
@@ -146,10 +150,11 @@ layout and are not committed; the integration notes, section 11, give the
 figures the chip needs. Release 1.0's RTL, constraints and flow are
 unchanged, and `signoff/sched.toml` still signs off its layout.
 
-What release 1.1 leaves open: setup at SS has +2.2 ps on ISSUED's increment
-chain; the clean rebuild of release 1.0 (run R9) is not complete, so ECO 1
-was made on run R8's database; the weaknesses of its bench listed under
-Open below.
+ECO 1 was made on run R8's final database. Run R10 rebuilt that database
+byte for byte from a clean checkout, so `make eco1` starts from the same
+database after a clean `make`; the ECO itself was not run again on R10's
+copy. What release 1.1 leaves open: setup at SS has +2.2 ps on ISSUED's
+increment chain; the weaknesses of its bench listed under Open below.
 
 ## Closed and open
 
@@ -188,20 +193,26 @@ E8), bench cases and step proof, the ECO steps on release 1.0's database,
 SIGNOFF PASS of `sched_eco1` with frozen, equiv and rtl, hold of at least
 +7.2 ps at every corner and mode, every project script, the views and
 their check, and the ECO's lock, design and bench check and its proof in CI.
+The landing CI run of commit 457e113 (`.ci/run` on a clean checkout with
+an empty home folder) passed in 1,543 s, within the aim of 35 minutes.
+
+Release 1.0 rebuilds from a clean checkout (run R10, `make signoff
+THREADS=12`, 23,684 s as the only physical-design run on the machine): SIGNOFF PASS, every project
+script passing, every database byte-equal to R8's. Stage times in seconds:
+synthesis 806, floorplan 18, power grid 93, global placement 433, placement
+237, clock tree 296, repair 625, global routing 570, repair on the routes
+750, detailed routing 5,006 (34,586, 6,855, 5,639, 187 and 0 violations),
+ECO stage 7,686 (two DRT-1231 restarts), clock stage 3,113, final 147, then
+the sign-off command 2,488 and the scripts with the views 1,416. The earlier figure of about
+7 h 01 min rested on R6's stages and is replaced by this run's.
 
 Open:
 
-- Run time and the clean rebuild: run R9, `make signoff THREADS=12` in a
-  fresh clone of d16fe66 with an empty build folder, rebuilt synthesis,
-  floorplan, power grid, placement, clock tree, repair, global routing and
-  the repair on the routes byte-equal (SHA-256) to run R8's databases, in
-  5,149 s beside ECO 1's runs (stage times in run record "Run R9"). Its
-  detailed routing was stopped after 22 minutes, because its router (about
-  31 GB) and ECO 1's (up to 32 GB) did not fit the machine's 47 GB together.
-  The stages from detailed routing on, the sign-off command and the scripts
-  were therefore not rerun from a clean checkout in this run, and the time
-  of a full `make signoff` from a clean checkout is not measured here. The
-  earlier figure of about 7 h 01 min rested on R6's stages and is withdrawn.
+- Release 1.0's ECO stage allows two restarts after DRT-1231, and runs R6
+  and R10 each used both, stopping on the same two scan pins; a third stop
+  on another pin would fail the stage. R10's lock check was not applicable,
+  because its clone had no lock source beside it; `signoff lock` passes in
+  the project's checkout.
 - The clock stage's stops on remaining router violations and on a freed
   net left without a wire have not been seen to fail on a bad case: every
   routing since R7c ended at zero, and a trial with windows too small to
@@ -242,11 +253,6 @@ Open:
 - The twelve bench runs take 30 to 60 s of simulation together, near the
   40 s that signoff allows for them when the machine is loaded (48.6 s in
   run R8's sign-off, whose bench check passed).
-- CI time: `.ci/run` in a fresh clone of 29c933c with an empty home
-  folder passed in 2,248 s (37 minutes) while ECO 1's routing used 12 of
-  the 15 cores, against the aim of 35 minutes. Alone, earlier landings took
-  27 to 34 minutes, and ECO 1 adds its bench (about 2 minutes) and proof
-  (under a minute).
 
 ### Sizing
 
