@@ -763,11 +763,24 @@ eco2-stages: eco2-final
 eco2-guard:
 	@[ "$(BUILD)" = "$(ECO2_BUILD)" ] || { echo "eco2: run the ECO steps through 'make eco2'"; exit 1; }
 
-# Spare modules on their grid, inputs on the module's tie cells, legalized with
-# every cell of release 1.1 locked; fillers are taken out until the final step
+# Spare modules near their grid points, each spare beside a tie cell of its
+# own, on free sites where no held wire of release 1.1 blocks the pins (sites
+# chosen by spare_sites.py); every cell of release 1.1 stays where it is and
+# fillers are taken out until the final step. A first placement gives the
+# router's access points of each class of spare (access.tcl), and the second
+# keeps those points clear.
+ECO2_PLACE_RUN = openroad -exit -python flow/eco2/spare_sites.py $(ECO2_START) flow/eco2/spare_module.txt \
+	    $(BUILD)/reports/eco2_sites_first.txt \
+	  && ECO2_START=$(ECO2_START) ECO2_SITES=$(BUILD)/reports/eco2_sites_first.txt $(OPENROAD) flow/eco2/spares.tcl \
+	  && ECO2_ACCESS_DB=$(BUILD)/8_eco2_placed.odb ECO2_ACCESS_OUT=$(BUILD)/reports/eco2_access.txt \
+	    $(OPENROAD) flow/eco2/access.tcl \
+	  && openroad -exit -python flow/eco2/spare_sites.py $(ECO2_START) flow/eco2/spare_module.txt \
+	    $(BUILD)/reports/eco2_sites.txt $(BUILD)/reports/eco2_access.txt \
+	  && ECO2_START=$(ECO2_START) ECO2_SITES=$(BUILD)/reports/eco2_sites.txt $(OPENROAD) flow/eco2/spares.tcl
+
 eco2-place: eco2-guard
-	$(call run_stage,8_eco2_placed.odb,$(ECO2_START) $(FLOW_TCL) flow/eco2/spares.tcl flow/eco2/spare_module.txt,\
-	  ECO2_START=$(ECO2_START) $(OPENROAD) flow/eco2/spares.tcl)
+	$(call run_stage,8_eco2_placed.odb,$(ECO2_START) $(FLOW_TCL) flow/eco2/spares.tcl flow/eco2/spare_module.txt \
+	  flow/eco2/spare_sites.py flow/eco2/access.tcl,$(ECO2_PLACE_RUN))
 
 # Tie nets routed alone on M2 to M4 with every other wire held
 eco2-route: eco2-place

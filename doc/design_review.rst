@@ -182,6 +182,11 @@ change of ECO 1's size (a 32-bit counter) and a hold or setup repair at the
 far corner of the context table. The reviewer ran no tool on the layout.
 The findings and their dispositions are listed below. Findings P4, P5, P8,
 P9 and P16 changed the plan before release 1.2 was built.
+After the review, the tie routing of run E5 did not end clean and the plan
+changed again: a tie cell beside each spare, sites chosen clear of release
+1.1's wires, a grid of 13 by 9 points, and one scan flop with two plain
+flops per module (section 15). Rows P4, P5, P7, P14, P16 and P17 are
+brought to that change; the reviewer did not see it.
 
 ====  ====================================================================  ======  ======================================================  ==========================
 ID    Failing case                                                          Sev.    Fix or reason for none                                  Test or run
@@ -199,18 +204,19 @@ P3    The fix changes the port's behaviour, so equivalence against ECO 1's  medi
                                                                                     configuration keeping base_layers against release 1.2.  and equiv
 P4    The wire budget takes the BUFx2's drive for every type. The x1        high    Section 15.4 states that the budget is for a wire       spare inventory of release
       spares (4.9 to 5.8 kOhm at SS) reach only 11 to 13 um within it, and          driven by a module buffer, that an x1 spare drives a    1.2 (D_max against the
-      a detour uses two wires.                                                      farther load through one, and that a detour costs two   BUFx2 reach); a reach by
-                                                                                    wires. The sizes stay x1 to keep the load on existing   type is not measured
+      a detour uses two wires.                                                      farther load through one, and that a detour costs two   BUFx2 reach, overall and
+                                                                                    wires. The sizes stay x1 to keep the load on existing   by type)
                                                                                     drivers small.
-P5    The pitch rule passes by 0.76 um on the placed spares and holds only  medium  Section 15.4 gives the rule as a measured result for    make eco2-spare-inventory
-      for the first use of each type.                                               the first use of each type. Each fix runs the           on the final layout
-                                                                                    inventory again with its spares left out.
+P5    The pitch rule passes by 0.76 um on the placed spares and holds only  medium  Section 15.4 gives the rule as a measured result, per   make eco2-spare-inventory
+      for the first use of each type.                                               type. Each fix runs the inventory again with its        on the final layout
+                                                                                    spares left out. On the plan as built the scan flop
+                                                                                    misses it (listed).
 P6    Distances are straight Manhattan lengths. A route around macros and   medium  None in this release. A fix's own routing with every    not run (trial routings of
       held wires can be 30% longer, about 15 ps at 21.6 um.                         other wire held reports its routed length.              sample connections are
                                                                                                                                             open)
 P7    A change of ECO 1's size cannot be made on the spares. Its 33 flops   high    Section 15.8 states the largest change that the spares  none (stated limit)
-      need 17 modules up to 115 um apart, and a ripple carry across them            serve (a few gates and at most two flops within one
-      misses the period at SS.                                                      module's reach). A change of ECO 1's size needs new
+      need many modules far apart, and a ripple carry across them misses            serve (a few gates and at most three flops within one
+      the period at SS.                                                             module's reach). A change of ECO 1's size needs new
                                                                                     cells.
 P8    Spare flops used by a fix would stay outside scan, against the full-  high    Section 15.3 requires a used spare flop to be stitched  scan shift simulation of
       scan requirement.                                                             in metal into the nearest chain of its clock domain,    each fix's layout
@@ -227,17 +233,19 @@ P12   The tied spares add stuck-at faults that no pattern can detect, so    medi
                                                                                     is given.
 P13   Spare flops and clock gates with tied clocks may show as unclocked    medium  Left to the sign-off command's clocks and constrained   signoff run of sched_eco2
       or unconstrained endpoints.                                                   checks on release 1.2.                                  (clocks, constrained)
-P14   Each TIELO drives 30 inputs and each TIEHI 37, and one faulty tie     low     Kept. The Liberty gives tie cells no load limit, and    signoff run of sched_eco2
-      cell disables its module.                                                     the sign-off command's electrical check judges fanout.  (electrical)
+P14   Each TIELO drives 30 inputs and each TIEHI 37, and one faulty tie     low     Changed after the review: each spare now has a tie      spare inventory (ties);
+      cell disables its module.                                                     cell of its own (section 15.3), so a tie drives one     signoff run of sched_eco2
+                                                                                    spare's inputs and a faulty tie disables one spare.     (electrical)
 P15   Tie levels were chosen from the TT tables, and at SS eight types      low     Section 15.3 names TT and gives the leakage at TT and   scripts/spare_leakage.py
       would leak less at the other level (about 2.6 uW in all).                     SS.
 P16   Moved points crowded the eastern channel (columns 8 and 9 about 3 um  low     A moved point within half a pitch of a grid point that  spare inventory of release
-      apart), and the text placed them on the west face of the array.               did not move is dropped (four modules), and section     1.2
-                                                                                    15.4 is corrected.
+      apart), and the text placed them on the west face of the array.               did not move is dropped (ten points on the grid of      1.2
+                                                                                    release 1.2), and section 15.4 is corrected.
 P17   The inventory was read from the placed database and gives distances   medium  The inventory of record is written from the final       make eco2-spare-inventory
-      from group centres only, without drive, modules in reach or reach             database and compared with the committed copy.
-      after first use.                                                              Farthest cells, reach by type, modules in reach and
-                                                                                    reach after first use are not reported.
+      from group centres only, without drive, modules in reach or reach             database and compared with the committed copy. Reach
+      after first use.                                                              by type is reported since the plan changed; farthest
+                                                                                    cells, modules in reach and reach after first use are
+                                                                                    not.
 P18   The 1% floor counts cells, not the flops, sums and buffers that a     low     None. The floor is the plan's. Section 15.8 states      none
       fix needs.                                                                    what a module serves.
 ====  ====================================================================  ======  ======================================================  ==========================

@@ -559,22 +559,19 @@ Scan inputs (func)  6.4      4.1
 ==============
 
 Release 1.2 is ECO 2 on release 1.1's layout ("Send scheduler:
-specification", section 15): 73 spare modules for later metal-only fixes,
-with no change of logic. It is not released yet. Its spares are placed, but
-their tie nets did not route clean with every wire of release 1.1 held
-(run E5), so there is no final layout and no view. Once there is, its views
+specification", section 15): 107 spare modules for later metal-only fixes,
+with no change of logic. It is not released yet: the README gives its status and the run of its layout. Its views
 are built by ``make eco2-views`` into ``build/eco2/views`` and checked by
-``make eco2-check-views``, in the same form as section 10. This section
-describes the release as planned.
+``make eco2-check-views``, in the same form as section 10.
 
 12.1 What changes for the chip
 ------------------------------
 
 The outline, the pins, their order and layers, the reserved tracks, the
 power entry, the clock tree and every cell of release 1.1 are unchanged,
-which the sign-off command's frozen check confirms. The spares add 2,044
-cells (26 spares and two tie cells in each module) and 146 tie nets on M2
-to M4. Their inputs are tied and their outputs are open, so the block's
+which the sign-off command's frozen check confirms. The spares add 5,778
+cells (27 spares in each module, each with a tie cell beside it) and 2,889
+tie nets on M2 to M4, each joining a spare to its tie cell. Their inputs are tied and their outputs are open, so the block's
 function, timing arcs and scan chains are those of release 1.1. Their
 clock pins are tied low and carry no clock load.
 
@@ -582,13 +579,16 @@ clock pins are tied low and carry no clock load.
 --------------------
 
 ``doc/spare_inventory.txt`` lists each module's name, place, bounding box
-and cells, measured by ``scripts/spare_inventory.tcl`` from the placed
-database of run E5 (the tie routing moves no cell),
-with the farthest point of the standard-cell area from a spare of each type
-and the distances from the context table, the register port and the issue
-register. Every spare instance is named ``spare_r<row>_c<column>_<type>_<n>``
-and its module's tie cells ``spare_r<row>_c<column>_tielo`` and ``_tiehi``,
-driving the nets ``spare_r<row>_c<column>_lo`` and ``_hi``.
+and cells, measured by ``scripts/spare_inventory.tcl`` from the final
+database, with the farthest point of the standard-cell area from a spare,
+overall and for each type, and the distances from the context table, the
+register port and the issue register. Every spare instance is named
+``spare_r<row>_c<column>_<type>_<n>``, its tie cell is the same name with
+``_tielo`` or ``_tiehi``, and the net between them the same name with
+``_lo`` or ``_hi``. Every type but the scan flop lies within the wire
+budget of every point; the SDFH of a module in the centre rows can lie up
+to 67 um from its grid point (specification, section 15.4), and the two
+DFFHQN of each module serve added state that need not be in a scan chain.
 
 12.3 Metal-only fixes
 ---------------------

@@ -670,208 +670,27 @@ its inputs changes.
 ===============  ==================================================================
 Step             Content
 ===============  ==================================================================
-eco1-synth       The patched copy is synthesized with release 1.0's script.
-eco1-patch       The fan-in cones of the changed registers (``u_regs.issued*``,
-                 ``u_regs.issued_pending``, and ``u_regs.acknowledge_rdata*``, whose
-                 read mux gains the new register) are copied from the new netlist
-                 into the database. Registers keep their names, so a cone's inputs
-                 are found by name. Cells that no longer reach a load are removed.
-                 The new cells start at the mean position of the cells they connect
-                 to and are legalized with every released cell locked. The added
-                 registers are clocked from the nearest leaf nets of the register
-                 tree, at most eight more sinks a net, and stitched into one scan
-                 chain.
-eco1-hold        The patch's nets are buffered and hold is repaired to 9 ps at SS
-                 and FF with release 1.0's extracted parasitics on every released
-                 net. Released cells keep their masters and places.
-eco1-route       Release 1.0's ECO routing step routes the nets of every new cell
-                 and every changed pin, restarting on DRT-1231. The routed layout
-                 is then extracted and repaired on its own parasitics: nets that
-                 the patch reconnected are buffered, the last setup misses are
-                 mended on the patch's cells, hold is raised to 8 ps, and the new
-                 cells are routed.
-eco1-clock       Release 1.0's clock stage, unchanged, on the ECO's database.
-eco1-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
-===============  ==================================================================
-
-The hold step aims at 9 ps because its parasitics for the rerouted nets are
-estimates. On release 1.0's nets the step's parasitics are the final
-extraction of release 1.0, on which it read the same +1.734 ps at FF as
-sign-off did. The repair on the routed layout aims at 8 ps, 2 ps above the
-target, since its parasitics are the routed layout's own. No tool computes
-the patch. The copied cones are proved against the new netlist by the
-sign-off command's equivalence check, register by register.
-
-14.3 Scan
----------
-
-The 33 added registers are SDFH, as the flow swaps in for every other
-register, and are stitched into the core chain that passes through the
-register port, between the two registers of ``sched_regs`` whose link is
-closest to them. That chain grows by 33 flops, and the longest chain sets
-the shift length of a scan load. The added hops are short and are covered by
-the hold repair of the same step.
-
-14.4 Sign-off
--------------
-
-The ECO has its own sign-off configuration with the same limits as release
-1.0. Its frozen check compares the final layout with release 1.0's final
-database: ports, pins, pin order, outline, placement (no released cell moved
-or removed, apart from the dead gates named in the configuration) and the
-clock tree (apart from the added registers). Its equivalence check compares
-the final netlist with the synthesized patched copy, and its RTL check with
-the patched RTL.
-
-15 ECO 2: spare modules
-=======================
-
-15.1 Scope
-----------
-
-Release 1.2 adds spare-cell modules to the layout of release 1.1, so that
-later fixes can be made in metal only, on the base layers of release 1.2.
-It changes no logic. The first fix planned on the spares is the register
-port taking ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at the edge that
-samples ``cfg_req`` (section 6.1 of "Send scheduler: ports and registers"),
-which is not part of this release. Release 1.1's RTL, constraints and steps
-stay as they are, and ECO 2 is a script on release 1.1's final database.
-
-15.2 Module
------------
-
-Each module holds the 26 spares listed below and its own tie cells. The
-types are those that ECO 1's cones and repairs used most (AND3, NAND2,
-AO21, OA22, OA211, the BUFx2 of the hold repair), a complete gate set,
-XOR and XNOR for counters, an AO22 with an inverter as a 2:1 select, two
-scan flops of the block's own type and one clock gate for fixes that add
-state. Every spare is LVT, the block's base threshold: the flow reads only
-LVT and SLVT, and SLVT is capped by the SLVT share rule. Drive strengths
-are the smallest that the flow allows (the ``xp`` sizes are excluded) or,
-for the buffers, those that ECO 1 used.
-
-=====================  =====  =====  ==========================================
-Master                 Count  Tie    Use
-=====================  =====  =====  ==========================================
-INVx1_ASAP7_75t_L      2      high   inverter, select complement
-BUFx2_ASAP7_75t_L      2      low    buffer, hold delay
-BUFx4f_ASAP7_75t_L     1      low    net across the block
-NAND2x1_ASAP7_75t_L    2      low    complete set
-NOR2x1_ASAP7_75t_L     2      high   complete set
-AND2x2_ASAP7_75t_L     1      low    cone gate
-OR2x2_ASAP7_75t_L      1      high   cone gate
-AND3x1_ASAP7_75t_L     1      low    cone gate, decode
-OR3x1_ASAP7_75t_L      1      high   cone gate
-AOI21x1_ASAP7_75t_L    1      high   complex gate
-OAI21x1_ASAP7_75t_L    1      low    complex gate
-AOI22x1_ASAP7_75t_L    1      high   complex gate
-OAI22x1_ASAP7_75t_L    1      high   complex gate
-AO21x1_ASAP7_75t_L     1      high   cone gate
-OA211x2_ASAP7_75t_L    1      low    cone gate
-OA22x2_ASAP7_75t_L     1      high   cone gate
-AO22x1_ASAP7_75t_L     1      high   2:1 select with an inverter
-XOR2x2_ASAP7_75t_L     1      high   counter sum
-XNOR2x2_ASAP7_75t_L    1      high   counter sum
-SDFHx1_ASAP7_75t_L     2      low    added state
-ICGx1_ASAP7_75t_L      1      low    clock gate of added state
-TIELOx1_ASAP7_75t_L    1             low tie of the module
-TIEHIx1_ASAP7_75t_L    1             high tie of the module
-=====================  =====  =====  ==========================================
-
-The table is ``flow/eco2/spare_module.txt``, which the placement step reads.
-
-15.3 Ties, clocks and scan
---------------------------
-
-Every input of a spare is tied through its own module's TIELO or TIEHI,
-and every output is left unconnected. A combinational spare takes the level
-at which its leakage in the TT Liberty tables is lower (for example NAND2
-at 378 pW with both inputs low against 975 pW high, and NOR2 at 287 pW
-high against 1,042 pW low). The flops and the clock gate have every input
-low, so their clocks stand still. The 73 modules leak 2.2 uW at TT and
-22.4 uW at SS by the Liberty tables at these levels
-(``scripts/spare_leakage.py``).
-
-The clock pins of the spare flops and the clock gate are tied low, not
-joined to leaf clock nets. This costs no clock power, no leaf load and no
-skew, and the clock tree stays that of release 1.1. A fix that uses the
-spares follows the rules below.
-
-- A spare flop joins an ungated leaf net of its own clock, found from the
-  clock network, which adds one sink (0.49 fF at CLK) to that net.
-- A spare clock gate joins such a leaf net too (2.27 fF at CLK) and drives
-  only flops of its own module.
-- SDFH has no reset, so added state is cleared through its D logic.
-- A spare flop that holds state is stitched in metal into the nearest scan
-  chain of its clock domain: SE to the scan-enable net, SI from the chain
-  and QN to the next SI. The chain list and the scan shift simulation are
-  updated with it.
-
-Unused spares are in no scan chain. Their pins are tied, so their
-stuck-at faults cannot be detected. The project generates no patterns,
-and the chip's pattern generation should class these faults as tied.
-
-15.4 Grid and pitch
--------------------
-
-The pitch comes from a wire budget. A fix at any point of the
-standard-cell area must reach a spare of every type over one wire whose
-delay at SS stays within 1% of the clk period (11.76 ps). Driven by the
-module's BUFx2 (2.67 kOhm at SS, from the slope of its delay table), a wire
-of length *L* on the flow's signal-wire estimate (32.3 Ohm/um, 0.173 fF/um)
-adds 0.463 *L* + 0.0028 *L*\ :sup:`2` ps, so *L* may reach 22.4 um.
-
-With modules at the centres of a grid of pitch *px* by *py*, the farthest
-point lies (*px* + *py*)/2 from a module, and legalization spreads a
-module's 28 cells over up to 6 um around its point. A grid of ten columns
-by six rows (20.9 x 23.0 um) left points 29.7 um from a spare of some type
-once the points on macros were dropped. Eleven columns by seven rows over
-the core (208.71 x 137.70 um) give a pitch of 19.0 x 19.7 um. The 16 points
-that fall on a macro or its halo move to the nearest point off them, which
-puts modules into both 14 um channels between the SRAM columns. A moved
-point that lands within half a pitch of a grid point that did not move is
-dropped, which leaves out four points of the eastern channel. That gives 73
-modules and 2,044 cells, 2.4% of the block's cells.
-
-The pitch rule is a measured result. On the placed spares the farthest
-point lies 21.63 um from a spare of some type (11.31 ps against 11.76 ps),
-at the north-west corner of the core, and it holds for the first use of
-each type only. The budget is for one wire driven by a module buffer
-(BUFx2 or BUFx4f). An x1 spare (4.9 to 5.8 kOhm at SS) reaches 11 to 13 um
-within the budget on its own and drives a farther load through one of its
-module's buffers. A detour to a spare and back costs two wires.
-
-The spare inventory (``doc/spare_inventory.txt``, written by
-``scripts/spare_inventory.tcl`` from the layout, at present from the placed
-database of run E5) lists each module's place
-and cells, the farthest point of the standard-cell area from a spare of
-each type, its wire delay against the budget, and the distances from the
-centre of the context table, the register port on the west edge and the
-issue register by the east edge. The script fails when any of these is over
-the budget, when a module lacks a cell or a tie, or when the spares are
-fewer than 1% of the block's cells.
-
-15.5 Method
------------
-
-ECO 2 is a script on release 1.1's final database, in the steps below. Each
-step saves a database under ``build/eco2`` and is redone only when the
-content of its inputs changes.
-
-===============  ==================================================================
-Step             Content
-===============  ==================================================================
-eco2-place       Every cell of release 1.1 is locked and the fillers are removed.
-                 Each module's cells and tie cells start at its grid point and are
-                 legalized onto the nearest free sites under the padding rule.
-                 Each spare input is joined to its tie net.
+eco2-place       The fillers are removed and ``flow/eco2/spare_sites.py`` reads every
+                 wire of release 1.1. For each module, largest cells first, it puts
+                 each spare and its tie cell side by side on the free sites nearest
+                 the grid point (12 um at first, wider only where none is found)
+                 where the sites and the padding of padded cells are free, no held
+                 M1 lies over the pair, no held M2 lies on a track of the cells' own
+                 M2, one M2 track met by the tie pin and every input is free over the
+                 pair, and each output meets another free track. ``spares.tcl``
+                 creates the cells and tie nets there, checks the placement with the
+                 padding rule and that no cell of release 1.1 moved.
 eco2-route       Every net of release 1.1 is held as fixed shapes for the session,
-                 the 146 tie nets are routed alone on M2 to M4, below the reserved
+                 the 2,889 tie nets are routed alone on M2 to M4, below the reserved
                  tracks, and each held net's wire is compared with its state before.
                  The step fails on any router violation, any changed wire, a tie
                  net without a wire or a spare pin without an access point.
 eco2-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
 ===============  ==================================================================
+
+The sites avoid shorts that the router would not see: it checks new wires
+against held ones, but not a cell's own M2 against a held wire, which the
+layout rule check of the sign-off would find.
 
 15.6 Using the spares
 ---------------------
@@ -914,21 +733,21 @@ ECO 2 has its own sign-off configuration with the same limits as release
 1.0. Its frozen check compares the final layout with release 1.1's final
 database: ports, pins, pin order, outline, placement, clock tree and
 netlist, with ``spare_*`` excepted. The check counts the spare flops and
-clock gates (219 cells) as clock-tree changes although their clock pins are
+clock gates (428 cells) as clock-tree changes although their clock pins are
 tied, and it leaves fillers out, so the fillers that the spares displace
-need no entry. Its goals are hold of at least 6 ps, at most 2,044 cells
-added, at most 146 nets rerouted, and no cell moved or removed. Its
+need no entry. Its goals are hold of at least 6 ps, at most 5,778 cells
+added, at most 2,889 nets rerouted, and no cell moved or removed. Its
 equivalence and RTL checks compare the final netlist with ECO 1's patched
 copy, since ECO 2 adds no logic.
 
 15.8 Limits of the spares
 -------------------------
 
-A module holds 26 spares, two of them flops. A fix of a few gates and at
-most two flops within one module's reach fits. A change of ECO 1's size (a
-32-bit counter with its increment) does not: its flops alone need 17
-modules, which lie up to 115 um apart, and a ripple carry across them
-misses the 1,176 ps period at SS. Such a change needs new cells, as ECO 1
+A module holds 27 spares, three of them flops, one with scan. A fix of a
+few gates and at most three flops within one module's reach fits. A change
+of ECO 1's size (a 32-bit counter with its increment) does not: its flops
+alone need eleven modules, which lie tens of micrometres apart, and a
+ripple carry across them misses the 1,176 ps period at SS. Such a change needs new cells, as ECO 1
 had.
 
 A module's two BUFx2, its BUFx4f and its inverters serve hold repair, but

@@ -38,7 +38,9 @@ set budget_share  0.01
 set raster_step   0.5
 set driver_master BUFx2_ASAP7_75t_L
 set budget_clock  clk
-set tie_cells     {tielo {TIELOx1_ASAP7_75t_L L lo} tiehi {TIEHIx1_ASAP7_75t_L H hi}}
+# Each spare has a tie cell of its own, named after it with one of these
+# suffixes, on a net named after the spare with the level's suffix.
+set tie_cells     {lo {TIELOx1_ASAP7_75t_L L tielo} hi {TIEHIx1_ASAP7_75t_L H tiehi}}
 set named_points  {
   context_table  u_context.*
   register_port  u_cfg_port.*
@@ -165,17 +167,22 @@ if {[catch {
   set module_error $message
 }
 
-# Expected cells of a module, by name suffix, and the tie level of each master
+# Expected cells of a module, by name suffix, and the tie level of each master:
+# each spare and its tie cell, and the level of each spare by its suffix
 set expected [dict create]
 set tie_level [dict create]
-dict for {suffix tie} $tie_cells {
-  dict set expected $suffix [lindex $tie 0]
-}
+set spare_level [dict create]
+set tie_count [dict create]
 foreach cell $module_cells {
   lassign $cell master count level type
-  dict set tie_level $master [expr {$level eq "low" ? "lo" : "hi"}]
+  set lvl [expr {$level eq "low" ? "lo" : "hi"}]
+  dict set tie_level $master $lvl
+  lassign [dict get $tie_cells $lvl] tie_master tie_pin tie_suffix
   for {set index 0} {$index < $count} {incr index} {
     dict set expected ${type}_$index $master
+    dict set expected ${type}_${index}_$tie_suffix $tie_master
+    dict set spare_level ${type}_$index $lvl
+    dict incr tie_count $tie_master
   }
 }
 
@@ -309,10 +316,10 @@ check content {
   foreach inst $spares { dict incr by_master [[$inst getMaster] getName] }
   figure "module list" "$module_file ([llength $module_cells] masters)"
   figure "modules" [llength $modules]
-  figure "cells per module" "[dict size $expected] ([expr {[dict size $expected] - 2}] spares, 1 tielo, 1 tiehi)"
+  figure "cells per module" "[dict size $expected] ([dict size $spare_level] spares, each with a tie cell)"
   lappend figures "" [format "%-24s %6s %8s %8s" master module expected found]
   set listed [concat [lmap cell $module_cells { lrange $cell 0 1 }] \
-    [lmap {suffix tie} $tie_cells { list [lindex $tie 0] 1 }]]
+    [lmap {master count} $tie_count { list $master $count }]]
   foreach entry $listed {
     lassign $entry master count
     set found [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
@@ -349,7 +356,12 @@ check ties {
     set module ""
     set suffix ""
     regexp {^(spare_r\d+_c\d+)_(.+)$} $name -> module suffix
-    set tie [expr {[dict exists $tie_cells $suffix] ? [dict get $tie_cells $suffix] : ""}]
+    # a tie cell: the spare it serves and its level
+    set tie ""
+    set served ""
+    if {[regexp {^(.+)_tie(lo|hi)$} $suffix -> served tie_lvl]} {
+      set tie [dict get $tie_cells $tie_lvl]
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin [$mterm getName]
@@ -369,15 +381,15 @@ check ties {
           flaw ties "$name/$pin: input of a spare outside a module, $on"
         } else {
           set level [dict get $tie_level $master]
-          if {$net_name ne "${module}_$level"} {
-            flaw ties "$name/$pin: input $on, not on ${module}_$level"
+          if {$net_name ne "${name}_$level"} {
+            flaw ties "$name/$pin: input $on, not on ${name}_$level"
           } else {
             dict incr tied $level
           }
         }
       } elseif {$direction eq "OUTPUT" && $tie ne "" && $pin eq [lindex $tie 1]} {
-        if {$net_name ne "${module}_[lindex $tie 2]"} {
-          flaw ties "$name/$pin: tie output $on, not on ${module}_[lindex $tie 2]"
+        if {$net_name ne "${module}_${served}_$tie_lvl"} {
+          flaw ties "$name/$pin: tie output $on, not on ${module}_${served}_$tie_lvl"
         }
       } elseif {$direction eq "OUTPUT"} {
         if {$net ne "NULL"} { flaw ties "$name/$pin: output on $net_name" }
@@ -390,11 +402,14 @@ check ties {
 
   # Drivers and loads of every tie net
   set tie_nets {}
+  set nets_by_level [dict create lo 0 hi 0]
   foreach module $modules {
-    dict for {suffix tie} $tie_cells {
-      lassign $tie tie_master tie_pin level
-      set net_name ${module}_$level
+    dict for {spare level} $spare_level {
+      lassign [dict get $tie_cells $level] tie_master tie_pin tie_suffix
+      set suffix ${spare}_$tie_suffix
+      set net_name ${module}_${spare}_$level
       lappend tie_nets $net_name
+      dict incr nets_by_level $level
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
         flaw ties "$net_name: no such net"
@@ -406,8 +421,8 @@ check ties {
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
           lappend drivers $pin_name
-        } elseif {![regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> load_module] || $load_module ne $module} {
-          flaw ties "$net_name: load $pin_name outside the module"
+        } elseif {[$inst getName] ne "${module}_$spare"} {
+          flaw ties "$net_name: load $pin_name, not of ${module}_$spare"
         }
       }
       foreach bterm [$net getBTerms] {
@@ -428,7 +443,7 @@ check ties {
     }
   }
 
-  figure "tie nets" "[llength $tie_nets] ([llength $modules] low, [llength $modules] high)"
+  figure "tie nets" "[llength $tie_nets] ([dict get $nets_by_level lo] low, [dict get $nets_by_level hi] high)"
   figure "spare inputs tied" "[dict get $tied lo] low, [dict get $tied hi] high"
   set figure "[llength $tie_nets] tie nets, [dict get $tied lo] inputs tied low and [dict get $tied hi] high,\
     $unclassified pins not classified, faults [flaw_count ties]"
@@ -742,6 +757,8 @@ check wire_budget {
   }
 
   set reach_max -1.0
+  set master_reach [dict create]
+  foreach master $masters { dict set master_reach $master -1.0 }
   set points 0
   set over 0
   set limit [expr {$budget_error eq "" ? $budget_length : Inf}]
@@ -815,7 +832,9 @@ check wire_budget {
           incr index -1
           set sx [expr {$index >= 0 ? [lindex $spare_points $index 0] : -Inf}]
         }
-        lappend merged [expr {max($distance, min($near, $best - $x))}]
+        set own [expr {min($near, $best - $x)}]
+        if {$own > [dict get $master_reach $master]} { dict set master_reach $master $own }
+        lappend merged [expr {max($distance, $own)}]
       }
       set reach $merged
     }
@@ -849,6 +868,13 @@ check wire_budget {
   set reach_delay [wire_delay $reach_max]
   figure "delay at D_max" "[format %.2f $reach_delay] ps"
   figure "raster points over L_budget" "$over of $points ([format %.2f [expr {100.0 * $over / $points}]]%)"
+  lappend figures "" [format "%-24s %10s %10s %6s" "reach by master" D_max_um delay_ps budget]
+  foreach master $masters {
+    set own [dict get $master_reach $master]
+    lappend figures [format "%-24s %10.2f %10.2f %6s" $master $own [wire_delay $own] \
+      [expr {[wire_delay $own] <= $budget ? "within" : "over"}]]
+  }
+  lappend figures ""
 
   # Worst point of each 10 um tile with points over L_budget
   foreach tile [lsort -dictionary [dict keys $tiles]] {
@@ -859,7 +885,8 @@ check wire_budget {
   }
   result wire_budget [expr {$reach_delay <= $budget}] \
     "D_max [format %.2f $reach_max] um at ([format %.2f [lindex $reach_place 0]] [format %.2f [lindex $reach_place 1]]),\
-    delay [format %.2f $reach_delay] ps, budget [format %.2f $budget] ps, L_budget [format %.2f $budget_length] um"
+    delay [format %.2f $reach_delay] ps, budget [format %.2f $budget] ps, L_budget [format %.2f $budget_length] um,\
+    $over of $points points over"
 }
 
 # ------------------------------------------------------------------------------

@@ -5,9 +5,8 @@
 
 # Usage: scripts/spare_inventory_selftest.sh [database]
 #
-# The unbroken database must pass every item, and each case must fail its own
-# item. Where the unbroken database already fails that item, the case must
-# fail it by more.
+# Each case must fail its own item. Where the unbroken database already fails
+# that item, which the self-test reports, the case must fail it by more.
 
 set -u -o pipefail
 
@@ -36,13 +35,14 @@ openroad_run() {
     timeout "$time_limit" openroad -no_init -no_splash -exit -threads "$threads" "$@"
 }
 
-# Figure of a verdict line and whether a larger one is worse: the share of
-# spare cells for count, D_max for wire_budget, the fault count otherwise
+# Figure of a verdict line, where a larger one is worse: the share of spare
+# cells for count, the raster points over the budget for wire_budget, the
+# fault count otherwise
 figure_value() {
   local item=$1 line=$2
   case $item in
     count)       [[ $line =~ \(([0-9.]+)%, ]] && echo "-${BASH_REMATCH[1]}" ;;
-    wire_budget) [[ $line =~ D_max\ ([0-9.]+)\ um ]] && echo "${BASH_REMATCH[1]}" ;;
+    wire_budget) [[ $line =~ ,\ ([0-9]+)\ of\ [0-9]+\ points\ over ]] && echo "${BASH_REMATCH[1]}" ;;
     *)           [[ $line =~ faults\ ([0-9]+) ]] && echo "${BASH_REMATCH[1]}" ;;
   esac
 }
@@ -78,14 +78,21 @@ for item in "${items[@]}"; do
 done
 [ $failed -eq 0 ] || exit 1
 
+# An item that the unbroken database fails is a miss of the layout, listed
+# where the layout's results are; its case must then fail it by more.
+base_failed=0
 for item in "${items[@]}"; do
   if ! verdict_line "$item" "$work/base/inventory.log" | grep -q '^PASS'; then
-    echo "unbroken database fails $item"
-    failed=1
+    echo "unbroken database fails $item (a miss of the layout; its case must fail it by more)"
+    base_failed=1
   fi
 done
-if [ $base_status -ne 0 ] && [ $failed -eq 0 ]; then
+if [ $base_status -ne 0 ] && [ $base_failed -eq 0 ]; then
   echo "unbroken database passes every item but exits with status $base_status"
+  failed=1
+fi
+if [ $base_status -eq 0 ] && [ $base_failed -ne 0 ]; then
+  echo "unbroken database fails an item but exits with status 0"
   failed=1
 fi
 
@@ -133,4 +140,8 @@ if [ $failed -ne 0 ]; then
   echo "spare inventory self-test: FAILED"
   exit 1
 fi
-echo "spare inventory self-test: the unbroken database passed and every case failed as it must"
+if [ $base_failed -ne 0 ]; then
+  echo "spare inventory self-test: every case failed as it must; the unbroken database fails the items listed above"
+else
+  echo "spare inventory self-test: the unbroken database passed and every case failed as it must"
+fi

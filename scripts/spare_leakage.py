@@ -7,7 +7,8 @@
 #
 # Sums the state-dependent leakage of the Liberty tables at the levels that
 # flow/eco2/spare_module.txt ties each master's inputs to, for one module and
-# for MODULES modules. The tie cells are counted at their single state.
+# for MODULES modules. Each spare has a tie cell of its own at its level, and
+# the tie cells are counted at their single state.
 
 import glob
 import gzip
@@ -98,7 +99,10 @@ def main():
     corner = sys.argv[2] if len(sys.argv) == 3 else "TT"
     text = read_libraries(corner)
     rows = [(master, count, level) for master, count, level in read_module()]
-    rows += [(master, 1, "none") for master in TIE_CELLS]
+    ties = {"low": 0, "high": 0}
+    for master, count, level in rows:
+        ties[level] += count
+    rows += [(TIE_CELLS[0], ties["low"], "none"), (TIE_CELLS[1], ties["high"], "none")]
     module_total = 0.0
     print(f"{'master':24s} {'count':>5s} {'tie':>5s} {'pW each':>10s}")
     for master, count, level in rows:

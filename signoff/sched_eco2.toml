@@ -92,15 +92,16 @@ reason = "the context field of a work request is 8 bits wide, and with 128 conte
 figure = "hold_slack_ns"
 min    = 0.006
 
-# 73 modules of 26 spares and two tie cells each, as the spare inventory lists
+# 107 modules of 27 spares, each spare with a tie cell of its own, as the
+# spare inventory lists
 [[goal]]
 figure = "cells_added"
-max    = 2044
+max    = 5778
 
-# Only the two tie nets of each module are routed.
+# Only the tie net of each spare is routed.
 [[goal]]
 figure = "nets_rerouted"
-max    = 146
+max    = 2889
 
 [[goal]]
 figure = "cells_moved"

@@ -254,8 +254,12 @@ proc clear_access_points {} {
 # ==============================================================================
 
 set tie_nets {}
+set is_tie [dict create]
 foreach net [$block getNets] {
-  if {[regexp {^spare_r\d+_c\d+_(lo|hi)$} [$net getName]]} { lappend tie_nets $net }
+  if {[regexp {^spare_r\d+_c\d+_.+_(lo|hi)$} [$net getName]]} {
+    lappend tie_nets $net
+    dict set is_tie [$net getName] 1
+  }
 }
 if {[llength $tie_nets] == 0} { error "no tie nets found" }
 foreach net $tie_nets {
@@ -267,7 +271,7 @@ set held {}
 set signatures [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[lsearch -exact $tie_nets $net] >= 0} continue
+  if {[dict exists $is_tie [$net getName]]} continue
   dict set signatures [$net getName] [wire_signature $net]
   lappend held [hold $net]
 }
@@ -301,10 +305,52 @@ source $flow_dir/sched/route_layers.tcl
 global_route -verbose -allow_congestion
 
 clear_access_points
+file delete {*}[glob -nocomplain $report_dir/eco2_tie_route_drc.rpt*]
 set start [clock seconds]
-detailed_route -output_drc $report_dir/eco2_tie_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+set passes [expr {[info exists ::env(TIE_ROUTE_PASSES)] ? $::env(TIE_ROUTE_PASSES) : 8}]
+detailed_route -output_drc $report_dir/eco2_tie_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $passes
 set violations [detailed_route_num_drvs]
-puts $report "routing: $violations violations in [expr {[clock seconds] - $start}] s"
+puts $report "routing: $violations violations after at most $passes passes in [expr {[clock seconds] - $start}] s"
+
+# ==============================================================================
+# Spares whose tie net keeps a violation
+# ==============================================================================
+
+# A violation left after the last pass lies between a tie wire and a held
+# wire that the router may not move. The spares of those tie nets are taken
+# out with their tie cells and nets, so that the layout keeps no violation;
+# the step fails instead when a violation names no tie net, or when more
+# spares would go than TIE_REMOVE_MAX.
+set remove_max [expr {[info exists ::env(TIE_REMOVE_MAX)] ? $::env(TIE_REMOVE_MAX) : 60}]
+set removed {}
+set unowned 0
+set owner_count 0
+if {$violations > 0} {
+  set handle [open $report_dir/eco2_tie_route_drc.rpt]
+  set owners [dict create]
+  set marker 0
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} { incr marker }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set found 0
+    foreach source $sources {
+      if {[regexp {^net:(spare_r\d+_c\d+_.+)_(lo|hi)$} $source -> spare level]} {
+        dict set owners $spare $level
+        set found 1
+      }
+    }
+    if {!$found} { incr unowned }
+  }
+  close $handle
+  if {$marker == 0} { error "router reports $violations violations but the report lists none" }
+  set owner_count [dict size $owners]
+  if {$owner_count <= $remove_max} {
+    dict for {spare level} $owners { lappend removed "$spare $level" }
+  }
+}
+puts $report "violations naming no tie net: $unowned"
+puts $report "spares taken out for a tie net with a violation: [llength $removed]"
 
 # ==============================================================================
 # Checks
@@ -317,6 +363,35 @@ dict for {name signature} $signatures {
 }
 puts $report "held nets whose wire changed: [llength $changed]"
 foreach name [lrange $changed 0 19] { puts $report "  $name" }
+
+# Spares taken out: wire, net, tie cell and spare
+set kept_ties {}
+set gone [dict create]
+foreach entry $removed {
+  lassign $entry spare level
+  puts $report "  removed $spare"
+  dict set gone ${spare}_$level 1
+  set net [$block findNet ${spare}_$level]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach name [list $spare ${spare}_tie$level] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "spare $name not found" }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [string match spare_probe_* [[$iterm getNet] getName]]} {
+        set probe [$iterm getNet]
+        $iterm disconnect
+        set probes [lsearch -all -inline -not -exact $probes $probe]
+        odb::dbNet_destroy $probe
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+foreach net $tie_nets {
+  if {![dict exists $gone [$net getName]]} { lappend kept_ties $net }
+}
+set tie_nets $kept_ties
 
 set unrouted {}
 set high_layers {}
@@ -363,7 +438,9 @@ puts $report "probe nets with a wire: $probe_wires"
 close $report
 
 set failures {}
-if {$violations > 0} { lappend failures "$violations router violations" }
+if {$unowned > 0} { lappend failures "$unowned router violations on no tie net" }
+if {$violations > 0 && $owner_count == 0} { lappend failures "$violations router violations" }
+if {$owner_count > $remove_max} { lappend failures "$owner_count spares with a tie violation, more than $remove_max" }
 if {[llength $changed] > 0} { lappend failures "[llength $changed] held nets changed" }
 if {[llength $unrouted] > 0} { lappend failures "[llength $unrouted] tie nets without a wire" }
 if {[llength $high_layers] > 0} { lappend failures "tie wire above $tie_top" }

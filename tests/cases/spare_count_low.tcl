@@ -26,9 +26,8 @@ set deleted {}
 foreach module [lsort -dictionary -decreasing [dict keys $modules]] {
   if {100 * $spares < $block_cells} break
   foreach inst [dict get $modules $module] { odb::dbInst_destroy $inst }
-  foreach level {lo hi} {
-    set net [$block findNet ${module}_$level]
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  foreach net [$block getNets] {
+    if {[string match ${module}_* [$net getName]]} { odb::dbNet_destroy $net }
   }
   incr spares -[llength [dict get $modules $module]]
   lappend deleted $module

@@ -28,9 +28,8 @@ dict for {module cells} $modules {
 if {$nearest eq ""} { error "no spare module" }
 
 foreach inst [dict get $modules $nearest] { odb::dbInst_destroy $inst }
-foreach level {lo hi} {
-  set net [$block findNet ${nearest}_$level]
-  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+foreach net [$block getNets] {
+  if {[string match ${nearest}_* [$net getName]]} { odb::dbNet_destroy $net }
 }
 
 puts "case: $nearest deleted ([llength [dict get $modules $nearest]] cells and its tie nets)"

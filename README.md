@@ -26,24 +26,28 @@ release 1.2 is not built (status below).
 
 ### Release 1.2 (ECO 2), open
 
-ECO 2 ("Send scheduler: specification", section 15) places 73 spare modules
-of 26 spares and two tie cells each (2,044 cells, 2.38% of the block's
-cells) on an 11 x 7 grid over release 1.1's layout, with every cell of
-release 1.1 locked, and routes their 146 tie nets alone with every other
-wire held (`make eco2`, run record "Run E5"). The sign-off configuration
-`signoff/sched_eco2.toml` includes the locked limits of its name, and its
-lock and design checks pass and run in CI. The review of the spare plan (design
-review section 5, findings P1 to P18) changed the grid, the scan and clock
-rules for used spares and the stated limits before the run.
+ECO 2 ("Send scheduler: specification", section 15) places 107 spare
+modules of 27 spares on a 13 x 9 grid over release 1.1's layout, each spare
+with a tie cell of its own beside it (5,778 cells, 6.7% of the block's
+cells), with every cell of release 1.1 where it is, and routes the 2,889
+tie nets alone with every other wire held (`make eco2`). The sites are
+chosen clear of release 1.1's wires (`flow/eco2/spare_sites.py`): free
+sites under the padding rule, no held M1 over the pair, no held M2 on the
+tracks of the cells' own M2 or at the router's access points of the pins.
+The sign-off configuration `signoff/sched_eco2.toml` includes the locked
+limits of its name, and its lock and design checks pass and run in CI. The
+review of the spare plan (design review section 5, findings P1 to P18)
+changed the grid, the scan and clock rules for used spares and the stated
+limits before run E5; the plan changed again after E5 (section 15).
 
 | Target (ECO 2)                                   | Measured                                          | Run, commit |
 |--------------------------------------------------|---------------------------------------------------|-------------|
-| At least 1% of the block's cells as spares       | 2,044 of 85,983 (2.38%), 73 modules, every master at its count (spare inventory) | E5 placed database, 6fd5c42 |
-| Wire budget of the pitch (1% of the period at SS per wire) | farthest point 21.63 um from a spare of some type, 11.31 ps against 11.76 ps; context table 9.48 um, register port 15.38 um, issue register 8.61 um | E5 placed database, 6fd5c42 |
-| No cell of release 1.1 moved                     | 0 moved by the placement step; frozen check passed on the placed database (trial run, `--only frozen`), equiv passed there | E5, 6fd5c42 |
-| Tie nets routed with no wire of 1.1 moved        | not met: the router went from 1,219 violations after its first pass to 174 at best, and had 227 after the last of 19 passes, when it was stopped; mostly shorts on M2 at modules in the crowded routing over the context table | E5, 6fd5c42 |
+| At least 1% of the block's cells as spares       | 5,778 of 85,983 (6.72%), 107 modules, every master at its count (spare inventory on the placed database) | E6 placement trial |
+| Wire budget of the pitch (1% of the period at SS per wire) | not met for the scan flop: every other type within 21.4 um (ICG; the rest within 18.4 um) of every point, the SDFH 44.1 um (25.9 ps against 11.76 ps), since its own M2 covers five of six tracks and the centre has no such span free of release 1.1's wires | E6 placement trial |
+| No cell of release 1.1 moved                     | 0 moved by the placement step | E6 placement trial |
+| Tie nets routed with no wire of 1.1 moved        | run E5 (73 modules, one tie pair each): not met, 174 to 265 router violations; run E6 in progress | E5 |
 | SIGNOFF PASS of `sched_eco2`, release run        | not run: no final layout                          | -- |
-| Spare leakage                                    | 2.2 uW at TT and 22.4 uW at SS for the 73 modules (Liberty state tables at the tie levels, `scripts/spare_leakage.py`); total power not measured | 6fd5c42 |
+| Spare leakage                                    | 3.4 uW at TT and 34.9 uW at SS for the 107 modules, tie cells included (Liberty state tables at the tie levels, `scripts/spare_leakage.py`); total power not measured | -- |
 
 ### Release 1.1 (ECO 1)
 
