@@ -560,9 +560,10 @@ Scan inputs (func)  6.4      4.1
 
 Release 1.2 is ECO 2 on release 1.1's layout ("Send scheduler:
 specification", section 15): 107 spare modules for later metal-only fixes,
-with no change of logic. It is not released yet: the README gives its status and the run of its layout. Its views
-are built by ``make eco2-views`` into ``build/eco2/views`` and checked by
-``make eco2-check-views``, in the same form as section 10.
+with no change of logic. It is not released yet: the README gives its
+status and the run of its layout. Its views are built by ``make
+eco2-views`` into ``build/eco2/views`` and checked by ``make
+eco2-check-views``, in the same form as section 10.
 
 12.1 What changes for the chip
 ------------------------------

@@ -670,21 +670,242 @@ its inputs changes.
 ===============  ==================================================================
 Step             Content
 ===============  ==================================================================
+eco1-synth       The patched copy is synthesized with release 1.0's script.
+eco1-patch       The fan-in cones of the changed registers (``u_regs.issued*``,
+                 ``u_regs.issued_pending``, and ``u_regs.acknowledge_rdata*``, whose
+                 read mux gains the new register) are copied from the new netlist
+                 into the database. Registers keep their names, so a cone's inputs
+                 are found by name. Cells that no longer reach a load are removed.
+                 The new cells start at the mean position of the cells they connect
+                 to and are legalized with every released cell locked. The added
+                 registers are clocked from the nearest leaf nets of the register
+                 tree, at most eight more sinks a net, and stitched into one scan
+                 chain.
+eco1-hold        The patch's nets are buffered and hold is repaired to 9 ps at SS
+                 and FF with release 1.0's extracted parasitics on every released
+                 net. Released cells keep their masters and places.
+eco1-route       Release 1.0's ECO routing step routes the nets of every new cell
+                 and every changed pin, restarting on DRT-1231. The routed layout
+                 is then extracted and repaired on its own parasitics: nets that
+                 the patch reconnected are buffered, the last setup misses are
+                 mended on the patch's cells, hold is raised to 8 ps, and the new
+                 cells are routed.
+eco1-clock       Release 1.0's clock stage, unchanged, on the ECO's database.
+eco1-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
+===============  ==================================================================
+
+The hold step aims at 9 ps because its parasitics for the rerouted nets are
+estimates. On release 1.0's nets the step's parasitics are the final
+extraction of release 1.0, on which it read the same +1.734 ps at FF as
+sign-off did. The repair on the routed layout aims at 8 ps, 2 ps above the
+target, since its parasitics are the routed layout's own. No tool computes
+the patch. The copied cones are proved against the new netlist by the
+sign-off command's equivalence check, register by register.
+
+14.3 Scan
+---------
+
+The 33 added registers are SDFH, as the flow swaps in for every other
+register, and are stitched into the core chain that passes through the
+register port, between the two registers of ``sched_regs`` whose link is
+closest to them. That chain grows by 33 flops, and the longest chain sets
+the shift length of a scan load. The added hops are short and are covered by
+the hold repair of the same step.
+
+14.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration with the same limits as release
+1.0. Its frozen check compares the final layout with release 1.0's final
+database: ports, pins, pin order, outline, placement (no released cell moved
+or removed, apart from the dead gates named in the configuration) and the
+clock tree (apart from the added registers). Its equivalence check compares
+the final netlist with the synthesized patched copy, and its RTL check with
+the patched RTL.
+
+15 ECO 2: spare modules
+=======================
+
+15.1 Scope
+----------
+
+Release 1.2 adds spare-cell modules to the layout of release 1.1, so that
+later fixes can be made in metal only, on the base layers of release 1.2.
+It changes no logic. The first fix planned on the spares is the register
+port taking ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at the edge that
+samples ``cfg_req`` (section 6.1 of "Send scheduler: ports and registers"),
+which is not part of this release. Release 1.1's RTL, constraints and steps
+stay as they are, and ECO 2 is a script on release 1.1's final database.
+
+15.2 Module
+-----------
+
+Each module holds the 27 spares listed below, each with a tie cell of its
+own. The types are those that ECO 1's cones and repairs used most (AND3,
+NAND2, AO21, OA22, OA211, the BUFx2 of the hold repair), a complete gate
+set, XOR and XNOR for counters, an AO22 with an inverter as a 2:1 select,
+one scan flop of the block's own type, two plain flops and one clock gate
+for fixes that add state. The plain flops (DFFHQNx1) are there because a
+scan flop cannot sit near most grid points of the block's centre, as
+section 15.4 measures: its own M2 covers five of the six M2 tracks of its
+row over most of its width, and release 1.1's wires, which stay where they
+are, leave no such span free there. The plain flop's M2 covers two tracks.
+Every spare is LVT, the block's base threshold: the flow reads only
+LVT and SLVT, and SLVT is capped by the SLVT share rule. Drive strengths
+are the smallest that the flow allows (the ``xp`` sizes are excluded) or,
+for the buffers, those that ECO 1 used.
+
+=====================  =====  =====  ==========================================
+Master                 Count  Tie    Use
+=====================  =====  =====  ==========================================
+INVx1_ASAP7_75t_L      2      high   inverter, select complement
+BUFx2_ASAP7_75t_L      2      low    buffer, hold delay
+BUFx4f_ASAP7_75t_L     1      low    net across the block
+NAND2x1_ASAP7_75t_L    2      low    complete set
+NOR2x1_ASAP7_75t_L     2      high   complete set
+AND2x2_ASAP7_75t_L     1      low    cone gate
+OR2x2_ASAP7_75t_L      1      high   cone gate
+AND3x1_ASAP7_75t_L     1      low    cone gate, decode
+OR3x1_ASAP7_75t_L      1      high   cone gate
+AOI21x1_ASAP7_75t_L    1      high   complex gate
+OAI21x1_ASAP7_75t_L    1      low    complex gate
+AOI22x1_ASAP7_75t_L    1      high   complex gate
+OAI22x1_ASAP7_75t_L    1      high   complex gate
+AO21x1_ASAP7_75t_L     1      high   cone gate
+OA211x2_ASAP7_75t_L    1      low    cone gate
+OA22x2_ASAP7_75t_L     1      high   cone gate
+AO22x1_ASAP7_75t_L     1      high   2:1 select with an inverter
+XOR2x2_ASAP7_75t_L     1      high   counter sum
+XNOR2x2_ASAP7_75t_L    1      high   counter sum
+SDFHx1_ASAP7_75t_L     1      low    added state in a scan chain
+DFFHQNx1_ASAP7_75t_L   2      low    added state within reach
+ICGx1_ASAP7_75t_L      1      low    clock gate of added state
+TIELOx1_ASAP7_75t_L    13            tie of each spare tied low
+TIEHIx1_ASAP7_75t_L    14            tie of each spare tied high
+=====================  =====  =====  ==========================================
+
+The table is ``flow/eco2/spare_module.txt``, which the placement step reads;
+the tie cells follow from the levels. A module has 54 cells.
+
+15.3 Ties, clocks and scan
+--------------------------
+
+Every input of a spare is tied through the TIELO or TIEHI beside it, on a
+net of the two cells alone, and every output is left unconnected. A tie
+net thus spans about one micrometre of one row and never crosses the
+routing of release 1.1 (section 15.5). A combinational spare takes the level
+at which its leakage in the TT Liberty tables is lower (for example NAND2
+at 378 pW with both inputs low against 975 pW high, and NOR2 at 287 pW
+high against 1,042 pW low). The flops and the clock gate have every input
+low, so their clocks stand still. The 107 modules leak 3.4 uW at TT and
+34.9 uW at SS by the Liberty tables at these levels, tie cells included
+(``scripts/spare_leakage.py``).
+
+The clock pins of the spare flops and the clock gate are tied low, not
+joined to leaf clock nets. This costs no clock power, no leaf load and no
+skew, and the clock tree stays that of release 1.1. A fix that uses the
+spares follows the rules below.
+
+- A spare flop joins an ungated leaf net of its own clock, found from the
+  clock network, which adds one sink (0.49 fF at CLK) to that net.
+- A spare clock gate joins such a leaf net too (2.27 fF at CLK) and drives
+  only flops of its own module.
+- SDFH and DFFHQN have no reset, so added state is cleared through its D
+  logic.
+- A scan flop that holds state is stitched in metal into the nearest scan
+  chain of its clock domain: SE to the scan-enable net, SI from the chain
+  and QN to the next SI. The chain list and the scan shift simulation are
+  updated with it.
+- A plain flop that holds state is in no scan chain: its state is neither
+  controllable nor observable in shift, and the faults of its cone are
+  counted as such. A fix that needs its state under scan takes the
+  module's SDFH, which may lie farther away (section 15.4).
+
+Unused spares are in no scan chain. Their pins are tied, so their
+stuck-at faults cannot be detected. The project generates no patterns,
+and the chip's pattern generation should class these faults as tied.
+
+15.4 Grid and pitch
+-------------------
+
+The pitch comes from a wire budget. A fix at any point of the
+standard-cell area must reach a spare of every type over one wire whose
+delay at SS stays within 1% of the clk period (11.76 ps). Driven by the
+module's BUFx2 (2.67 kOhm at SS, from the slope of its delay table), a wire
+of length *L* on the flow's signal-wire estimate (32.3 Ohm/um, 0.173 fF/um)
+adds 0.463 *L* + 0.0028 *L*\ :sup:`2` ps, so *L* may reach 22.4 um.
+
+With modules at the centres of a grid of pitch *px* by *py*, the farthest
+point lies (*px* + *py*)/2 from a module, plus the spread of the module's
+cells around its point. Thirteen columns by nine rows over the core
+(208.71 x 137.70 um) give a pitch of 16.05 x 15.30 um, which leaves about
+6 um for the spread. The 24 points that fall on a macro or its halo move
+to the nearest point off them, which puts modules into both 14 um channels
+between the SRAM columns. A moved point that lands within half a pitch of
+a grid point that did not move is dropped, which leaves out ten points of
+the eastern channel. That gives 107 modules of 54 cells, 5,778 cells or
+6.7% of the block's cells. An earlier plan of eleven by seven points with
+one tie pair per module (run E5) left its tie nets unroutable between the
+held wires; with a tie cell per spare and sites chosen clear of those
+wires (section 15.5) the cells spread farther, so the grid is finer.
+
+The pitch rule is a measured result, per type. On the placed spares every
+combinational type, the plain flops and the clock gate lie within 22.2 um
+of every point of the standard-cell area (the clock gate; the others
+within 20 um), inside the 22.4 um budget. The scan flop does not: 69 of
+the 107 SDFH sit more than 12 um from their grid points, up to 67 um in
+the centre rows, and the farthest point lies 44.1 um from an SDFH (25.9 ps
+against 11.76 ps). The spare inventory fails its wire-budget item on this,
+and the miss is listed. The budget is for one wire driven by a module
+buffer (BUFx2 or BUFx4f). An x1 spare (4.9 to 5.8 kOhm at SS) reaches 11 to
+13 um within the budget on its own and drives a farther load through one
+of its module's buffers. A detour to a spare and back costs two wires.
+
+The spare inventory (``doc/spare_inventory.txt``, written by
+``scripts/spare_inventory.tcl`` from the layout) lists each module's place
+and cells, the farthest point of the standard-cell area from a spare of
+each type, overall and by type, its wire delay against the budget, and the
+distances from the centre of the context table, the register port on the
+west edge and the issue register by the east edge. The script fails when
+any of these is over the budget, when a module lacks a cell or a spare its
+tie, or when the spares are fewer than 1% of the block's cells.
+
+15.5 Method
+-----------
+
+ECO 2 is a script on release 1.1's final database, in the steps below. Each
+step saves a database under ``build/eco2`` and is redone only when the
+content of its inputs changes.
+
+===============  ==================================================================
+Step             Content
+===============  ==================================================================
 eco2-place       The fillers are removed and ``flow/eco2/spare_sites.py`` reads every
                  wire of release 1.1. For each module, largest cells first, it puts
                  each spare and its tie cell side by side on the free sites nearest
                  the grid point (12 um at first, wider only where none is found)
                  where the sites and the padding of padded cells are free, no held
                  M1 lies over the pair, no held M2 lies on a track of the cells' own
-                 M2, one M2 track met by the tie pin and every input is free over the
-                 pair, and each output meets another free track. ``spares.tcl``
-                 creates the cells and tie nets there, checks the placement with the
+                 M2, and each output meets a free M2 track. The tie net needs in
+                 addition the tracks of the router's access points of its pins free
+                 of held M2 from its first point to its last. The router picks one
+                 access point for each pin from the cells' shapes alone, the same
+                 for every cell of a master, orientation and offset to the tracks,
+                 so ``access.tcl`` runs its pin access on a first placement (made
+                 with one free track met by every pin of the tie net) and the
+                 second placement keeps those points clear. A spare with no such
+                 site in reach takes the first placement's rule. ``spares.tcl``
+                 creates the cells and tie nets, checks the placement with the
                  padding rule and that no cell of release 1.1 moved.
 eco2-route       Every net of release 1.1 is held as fixed shapes for the session,
                  the 2,889 tie nets are routed alone on M2 to M4, below the reserved
-                 tracks, and each held net's wire is compared with its state before.
-                 The step fails on any router violation, any changed wire, a tie
-                 net without a wire or a spare pin without an access point.
+                 tracks, in at most eight passes, and each held net's wire is
+                 compared with its state before. A spare whose tie net keeps a
+                 violation after the last pass is taken out with its tie cell and
+                 net (at most 60, listed in the step's report). The step fails on a
+                 violation that names no tie net, more such spares, any changed
+                 wire, a tie net without a wire or a spare pin without an access
+                 point.
 eco2-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
 ===============  ==================================================================
 
