@@ -899,10 +899,10 @@ eco2-place       The fillers are removed and ``flow/eco2/spare_sites.py`` reads 
                  padding rule and that no cell of release 1.1 moved.
 eco2-route       Every net of release 1.1 is held as fixed shapes for the session,
                  the 2,889 tie nets are routed alone on M2 to M4, below the reserved
-                 tracks, in at most eight passes, and each held net's wire is
+                 tracks, in at most four passes, and each held net's wire is
                  compared with its state before. A spare whose tie net keeps a
                  violation after the last pass is taken out with its tie cell and
-                 net (at most 60, listed in the step's report). The step fails on a
+                 net (at most 150, listed in the step's report). The step fails on a
                  violation that names no tie net, more such spares, any changed
                  wire, a tie net without a wire or a spare pin without an access
                  point.

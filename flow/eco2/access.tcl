@@ -18,6 +18,17 @@ set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { $net setSpecial }
 }
+# The open outputs sit on probe nets, as in the tie step, since the router
+# chooses each instance's points together, outputs included.
+set probes 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
+    $iterm connect [odb::dbNet_create $block spare_probe_$probes]
+    incr probes
+  }
+}
 foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 foreach inst [$block getInsts] { $inst setPinAccessIdx -1 }
 set_routing_layers -signal M2-M4 -clock M2-M4
@@ -34,6 +45,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {[string match spare_probe_* [[$iterm getNet] getName]]} continue
     foreach point [$iterm getPrefAccessPoints] {
       lassign [$point getPoint] x y
       puts $out "$master [$inst getOrient] $phase [[$iterm getMTerm] getName] $x $y [[$point getLayer] getName] $name"

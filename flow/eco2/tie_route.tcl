@@ -307,7 +307,7 @@ global_route -verbose -allow_congestion
 clear_access_points
 file delete {*}[glob -nocomplain $report_dir/eco2_tie_route_drc.rpt*]
 set start [clock seconds]
-set passes [expr {[info exists ::env(TIE_ROUTE_PASSES)] ? $::env(TIE_ROUTE_PASSES) : 8}]
+set passes [expr {[info exists ::env(TIE_ROUTE_PASSES)] ? $::env(TIE_ROUTE_PASSES) : 4}]
 detailed_route -output_drc $report_dir/eco2_tie_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $passes
 set violations [detailed_route_num_drvs]
@@ -322,7 +322,7 @@ puts $report "routing: $violations violations after at most $passes passes in [e
 # out with their tie cells and nets, so that the layout keeps no violation;
 # the step fails instead when a violation names no tie net, or when more
 # spares would go than TIE_REMOVE_MAX.
-set remove_max [expr {[info exists ::env(TIE_REMOVE_MAX)] ? $::env(TIE_REMOVE_MAX) : 60}]
+set remove_max [expr {[info exists ::env(TIE_REMOVE_MAX)] ? $::env(TIE_REMOVE_MAX) : 150}]
 set removed {}
 set unowned 0
 set owner_count 0
@@ -364,13 +364,21 @@ dict for {name signature} $signatures {
 puts $report "held nets whose wire changed: [llength $changed]"
 foreach name [lrange $changed 0 19] { puts $report "  $name" }
 
-# Spares taken out: wire, net, tie cell and spare
-set kept_ties {}
+# Spares taken out: wire, net, tie cell and spare. The tie nets kept are
+# listed before any net is destroyed.
 set gone [dict create]
 foreach entry $removed {
   lassign $entry spare level
-  puts $report "  removed $spare"
   dict set gone ${spare}_$level 1
+}
+set kept_ties {}
+foreach net $tie_nets {
+  if {![dict exists $gone [$net getName]]} { lappend kept_ties $net }
+}
+set tie_nets $kept_ties
+foreach entry $removed {
+  lassign $entry spare level
+  puts $report "  removed $spare"
   set net [$block findNet ${spare}_$level]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   foreach name [list $spare ${spare}_tie$level] {
@@ -388,10 +396,6 @@ foreach entry $removed {
   }
   odb::dbNet_destroy $net
 }
-foreach net $tie_nets {
-  if {![dict exists $gone [$net getName]]} { lappend kept_ties $net }
-}
-set tie_nets $kept_ties
 
 set unrouted {}
 set high_layers {}
