@@ -809,12 +809,29 @@ eco2-image:
 # ECO 2 sign-off and hand-off
 # ------------------------------------------------------------------------------
 
-.PHONY: eco2-scan-shift eco2-fourstate eco2-clock-report eco2-rule-reports eco2-check-floorplan \
+.PHONY: eco2-scan-shift eco2-scan-shift-selftest eco2-fourstate eco2-clock-report eco2-rule-reports eco2-check-floorplan \
         eco2-spare-inventory eco2-spare-inventory-selftest eco2-views eco2-check-views eco2-handoff \
         eco2-scripts signoff-eco2
 
 eco2-scan-shift:
 	scripts/scan_shift.sh $(ECO2_BUILD)/9_final.odb $(ECO1_BUILD)/reports/scan_chains.txt $(ECO2_BUILD)/sims/scan
+
+# The scan trace leaves out unused spare scan flops only; a spare put to use
+# and left out of the chains must fail it.
+eco2-scan-shift-selftest:
+	@case_dir=$(ECO2_BUILD)/sims/scan_selftest/scan_spare_used; rm -rf $$case_dir; mkdir -p $$case_dir; \
+	CASE_IN=$(ECO2_BUILD)/9_final.odb CASE_OUT=$$case_dir/case.odb \
+	  $(OPENROAD) tests/cases/scan_spare_used.tcl > $$case_dir/case.log 2>&1 \
+	  || { tail -n 5 $$case_dir/case.log; echo "scan_spare_used: the case did not apply"; exit 1; }; \
+	if scripts/scan_shift.sh $$case_dir/case.odb $(ECO1_BUILD)/reports/scan_chains.txt $$case_dir/run \
+	    > $$case_dir/scan_shift.log 2>&1; then \
+	  echo "scan_spare_used: scan_shift passed a bad case"; exit 1; \
+	fi; \
+	if grep -q '^Error: 1 scan flops in no chain' $$case_dir/scan_shift.log; then \
+	  echo "scan_spare_used: failed as it must ($$(grep -m1 '^Error' $$case_dir/scan_shift.log))"; \
+	else \
+	  echo "scan_spare_used: failed for another reason"; grep -m3 -E '^(Error|FAIL)' $$case_dir/scan_shift.log; exit 1; \
+	fi
 
 eco2-fourstate: eco1-src
 	FOURSTATE_DESIGN=$(ECO1_BUILD)/design.json FOURSTATE_WORK=$(ECO2_BUILD)/sims/fourstate \

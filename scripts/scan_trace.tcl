@@ -112,16 +112,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $trace
 
+# An unused spare flop of the spare modules (specification, section 15.3)
+# is in no chain: its name starts with spare_, every input sits on the tie net
+# of its own name driven by a tie cell alone, and every output is open. A spare
+# flop in any other state is used and must sit in a chain like any other.
+proc unused_spare {inst} {
+    set name [$inst getName]
+    if {![string match spare_* $name]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {$net ne "NULL"} { return 0 }
+            continue
+        }
+        if {$net eq "NULL" || [$net getName] ni [list ${name}_lo ${name}_hi]} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            if {![string match TIE* [[[$other getInst] getMaster] getName]]} { return 0 }
+        }
+    }
+    return 1
+}
+
 # Every scan flop must sit in one chain.
 set scan_flops 0
+set spares_unused 0
 set outside {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {![dict exists $in_chain $inst] && [unused_spare $inst]} {
+            incr spares_unused
+            continue
+        }
         incr scan_flops
         if {![dict exists $in_chain $inst]} {
             lappend outside [$inst getName]
         }
     }
+}
+if {$spares_unused > 0} {
+    puts "scan_trace: $spares_unused unused spare scan flops left out, tied and in no chain"
 }
 if {[llength $outside]} {
     puts "Error: [llength $outside] scan flops in no chain, among them [join [lrange $outside 0 2] {, }]"
