@@ -788,10 +788,17 @@ eco2-route: eco2-place
 	  flow/eco2/tie_route.tcl,\
 	  timeout $(ROUTE_TIME_LIMIT) $(OPENROAD) flow/eco2/tie_route.tcl)
 
-# Release 1.0's final stage, unchanged: fill, database, DEF, netlist, GDS, SPEF
+# The spares of flow/eco2/spares_out.txt taken out (fix.tcl), then release
+# 1.0's final stage, unchanged, in build/eco2/fix: fill, database, DEF,
+# netlist, GDS, SPEF, moved to build/eco2
 eco2-final: eco2-route
-	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\
-	  $(OPENROAD) flow/sched/final.tcl)
+	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl flow/eco2/fix.tcl \
+	  flow/eco2/spares_out.txt,\
+	  rm -rf $(BUILD)/fix && mkdir -p $(BUILD)/fix/kit \
+	  && ECO2_FIX_OUT=$(BUILD)/fix/8_clock.odb $(OPENROAD) flow/eco2/fix.tcl \
+	  && SCHED_BUILD=$(BUILD)/fix $(OPENROAD) flow/sched/final.tcl \
+	  && for file in 9_final.def 9_final.v 9_final.gds 9_final.spef 9_final.odb; do \
+	       mv $(BUILD)/fix/$$file $(BUILD)/$$file || exit 1; done)
 
 # Lock of ECO 2's limits and its design check, for CI. Its design is ECO 1's
 # patched copy, whose bench eco1-bench runs. Without a lock source beside the

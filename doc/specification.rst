@@ -849,14 +849,16 @@ one tie pair per module (run E5) left its tie nets unroutable between the
 held wires; with a tie cell per spare and sites chosen clear of those
 wires (section 15.5) the cells spread farther, so the grid is finer.
 
-The pitch rule is a measured result, per type. On the placed spares every
-combinational type, the plain flops and the clock gate lie within 22.2 um
-of every point of the standard-cell area (the clock gate; the others
-within 20 um), inside the 22.4 um budget. The scan flop does not: 69 of
-the 107 SDFH sit more than 12 um from their grid points, up to 67 um in
-the centre rows, and the farthest point lies 44.1 um from an SDFH (25.9 ps
-against 11.76 ps). The spare inventory fails its wire-budget item on this,
-and the miss is listed. The budget is for one wire driven by a module
+The pitch rule is a measured result, per type. As placed in run E6, every
+type but the scan flop lies within 22.2 um of every point of the
+standard-cell area (the clock gate; the others within 20 um), inside the
+22.4 um budget. The scan flop does not: 68 of the 107 SDFH sit more than
+12 um from their grid points, up to 67 um in the centre rows, and the
+farthest point lies 44.1 um from an SDFH (25.9 ps against 11.76 ps). The
+tie step then took 92 spares out (section 15.5), and on the final layout
+six more types miss the budget: ICGx1 25.5 um, BUFx2 24.4, AND3x1 23.6,
+OA211x2 23.5, OAI22x1 23.2 and XOR2x2 23.0 um. The spare inventory fails
+its wire-budget item on these, and the misses are listed. The budget is for one wire driven by a module
 buffer (BUFx2 or BUFx4f). An x1 spare (4.9 to 5.8 kOhm at SS) reaches 11 to
 13 um within the budget on its own and drives a farther load through one
 of its module's buffers. A detour to a spare and back costs two wires.
@@ -906,12 +908,24 @@ eco2-route       Every net of release 1.1 is held as fixed shapes for the sessio
                  violation that names no tie net, more such spares, any changed
                  wire, a tie net without a wire or a spare pin without an access
                  point.
-eco2-final       Release 1.0's final stage: fill, final database, GDS and SPEF.
+eco2-final       The spares listed in ``flow/eco2/spares_out.txt`` are taken out
+                 with their tie cells and nets (``fix.tcl``), then release 1.0's
+                 final stage runs unchanged: fill, final database, GDS and SPEF.
 ===============  ==================================================================
 
 The sites avoid shorts that the router would not see: it checks new wires
 against held ones, but not a cell's own M2 against a held wire, which the
 layout rule check of the sign-off would find.
+
+In run E6 the router still took, at some pins, an access point other than
+the table's, on a track that a held wire uses, and 92 tie nets kept a
+violation after the last pass. Those 92 spares and their tie cells were
+taken out. The sign-off command's layout rule and routing checks then found
+six spare flops and clock gates whose internal M2 lay within the
+corner-to-corner spacing of M2 (20 nm) of a held wire's M2 on the next
+track, which the site rule does not check; ``spares_out.txt`` lists them
+and the final step takes them out. Release 1.2 thus holds 98 spares fewer
+than placed, and the spare inventory lists the modules that lack one.
 
 15.6 Using the spares
 ---------------------
@@ -954,10 +968,11 @@ ECO 2 has its own sign-off configuration with the same limits as release
 1.0. Its frozen check compares the final layout with release 1.1's final
 database: ports, pins, pin order, outline, placement, clock tree and
 netlist, with ``spare_*`` excepted. The check counts the spare flops and
-clock gates (428 cells) as clock-tree changes although their clock pins are
-tied, and it leaves fillers out, so the fillers that the spares displace
-need no entry. Its goals are hold of at least 6 ps, at most 5,778 cells
-added, at most 2,889 nets rerouted, and no cell moved or removed. Its
+clock gates (419 cells in release 1.2) as clock-tree changes although
+their clock pins are tied, and it leaves fillers out, so the fillers that
+the spares displace need no entry. Its goals are hold of at least 6 ps, at
+most 5,778 cells added and 2,889 nets rerouted (the placement's counts),
+and no cell moved or removed. Its
 equivalence and RTL checks compare the final netlist with ECO 1's patched
 copy, since ECO 2 adds no logic.
 
