@@ -570,9 +570,13 @@ eco2-check-views``, in the same form as section 10.
 
 The outline, the pins, their order and layers, the reserved tracks, the
 power entry, the clock tree and every cell of release 1.1 are unchanged,
-which the sign-off command's frozen check confirms. The spares add 5,778
-cells (27 spares in each module, each with a tie cell beside it) and 2,889
-tie nets on M2 to M4, each joining a spare to its tie cell. Their inputs are tied and their outputs are open, so the block's
+which the sign-off command's frozen check confirms. The spares add 5,582
+cells (up to 27 spares in each module, each with a tie cell beside it) and
+2,791 tie nets on M2 to M4, each joining a spare to its tie cell. The
+placement put 5,778 cells; 92 spares whose tie nets kept a router
+violation and six whose internal M2 broke the corner spacing to a held
+wire were taken out, and the inventory lists the modules that lack a
+spare. Their inputs are tied and their outputs are open, so the block's
 function, timing arcs and scan chains are those of release 1.1. Their
 clock pins are tied low and carry no clock load.
 
@@ -586,10 +590,11 @@ overall and for each type, and the distances from the context table, the
 register port and the issue register. Every spare instance is named
 ``spare_r<row>_c<column>_<type>_<n>``, its tie cell is the same name with
 ``_tielo`` or ``_tiehi``, and the net between them the same name with
-``_lo`` or ``_hi``. Every type but the scan flop lies within the wire
-budget of every point; the SDFH of a module in the centre rows can lie up
-to 67 um from its grid point (specification, section 15.4), and the two
-DFFHQN of each module serve added state that need not be in a scan chain.
+``_lo`` or ``_hi``. Fifteen of the 22 types lie within the wire budget of
+every point; the SDFH of a module in the centre rows can lie up to 67 um
+from its grid point, and six more types miss the budget by up to 3.1 um
+where spares were taken out (specification, section 15.4). The two DFFHQN
+of each module serve added state that need not be in a scan chain.
 
 12.3 Metal-only fixes
 ---------------------

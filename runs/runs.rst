@@ -15,7 +15,8 @@ from a clean checkout and stopped at detailed routing, in
 ``r10-clean-rebuild.rst``; E3, ECO 1 on release
 1.0's layout, in ``e3-eco1.rst``; E4, release 1.1 rebuilt by ``make eco1``,
 in ``e4-eco1-rebuild.rst``; E5, ECO 2's first attempt on release 1.1's
-layout, in ``e5-eco2-spares.rst``. Timing is at SS in func mode. Placement figures use estimated
+layout, in ``e5-eco2-spares.rst``; E6, ECO 2 with a tie cell beside each
+spare, in ``e6-eco2-tie-per-spare.rst``. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
