@@ -968,7 +968,7 @@ ECO 2 has its own sign-off configuration with the same limits as release
 1.0. Its frozen check compares the final layout with release 1.1's final
 database: ports, pins, pin order, outline, placement, clock tree and
 netlist, with ``spare_*`` excepted. The check counts the spare flops and
-clock gates (419 cells in release 1.2) as clock-tree changes although
+clock gates (413 cells in release 1.2) as clock-tree changes although
 their clock pins are tied, and it leaves fillers out, so the fillers that
 the spares displace need no entry. Its goals are hold of at least 6 ps, at
 most 5,778 cells added and 2,889 nets rerouted (the placement's counts),

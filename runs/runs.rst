@@ -114,4 +114,7 @@ E5     eba4fe1,    ECO 2,     --        --        --      --        227     88,0
                    stopped
                    in pass
                    19
+E6     eba4fe1,    ECO 2,     +2.2      0         +7.2    --        0       91,565     28,739.4
+       eco1        sign-off,
+                   full, 1.2
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

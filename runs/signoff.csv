@@ -33,3 +33,20 @@ sched_eco1,setup_slack_ns,0.002192
 sched_eco1,synth_cells,83544
 sched_eco1,timed_endpoints,36227
 sched_eco1,wire_length_um,767564
+sched_eco2,bench_bank_pair_sends_per_kcycle,1000
+sched_eco2,bench_cycles,20084
+sched_eco2,bench_sends_per_kcycle,1000
+sched_eco2,bench_single_sends_per_kcycle,1000
+sched_eco2,cell_area_um2,11236.6
+sched_eco2,core_area_um2,28739.4
+sched_eco2,die_area_um2,30254.5
+sched_eco2,excepted_endpoints,10880
+sched_eco2,exceptions,20
+sched_eco2,hold_slack_ns,0.007206
+sched_eco2,max_delays_ns,11.176
+sched_eco2,period_ns,1.176
+sched_eco2,power_mw,54.0832
+sched_eco2,setup_slack_ns,0.002188
+sched_eco2,synth_cells,83544
+sched_eco2,timed_endpoints,36227
+sched_eco2,wire_length_um,768537

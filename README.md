@@ -16,9 +16,8 @@ endpoint to at least 6 ps at SS, TT and FF, as ECO 1 on release 1.0's
 layout.
 
 ECO 2 (release 1.2) adds spare-cell modules to release 1.1's layout for
-later metal-only fixes. Its steps, sign-off configuration, review and spare
-inventory are in place, but its tie routing did not yet end clean, so
-release 1.2 is not built (status below).
+later metal-only fixes. Its layout is built (run E6); its sign-off and
+release state are in the status below.
 
 ![Routed layout of ECO 1 (run E3), with the cells that release 1.0 lacks in red](runs/img/final-e3.png)
 
@@ -28,26 +27,35 @@ release 1.2 is not built (status below).
 
 ECO 2 ("Send scheduler: specification", section 15) places 107 spare
 modules of 27 spares on a 13 x 9 grid over release 1.1's layout, each spare
-with a tie cell of its own beside it (5,778 cells, 6.7% of the block's
-cells), with every cell of release 1.1 where it is, and routes the 2,889
-tie nets alone with every other wire held (`make eco2`). The sites are
-chosen clear of release 1.1's wires (`flow/eco2/spare_sites.py`): free
-sites under the padding rule, no held M1 over the pair, no held M2 on the
-tracks of the cells' own M2 or at the router's access points of the pins.
-The sign-off configuration `signoff/sched_eco2.toml` includes the locked
-limits of its name, and its lock and design checks pass and run in CI. The
-review of the spare plan (design review section 5, findings P1 to P18)
-changed the grid, the scan and clock rules for used spares and the stated
-limits before run E5; the plan changed again after E5 (section 15).
+with a tie cell of its own beside it, with every cell of release 1.1 where
+it is, and routes the tie nets alone with every other wire held (`make
+eco2`, run record "Run E6"). The sites are chosen clear of release 1.1's
+wires (`flow/eco2/spare_sites.py`): free sites under the padding rule, no
+held M1 over the pair, no held M2 on the tracks of the cells' own M2 or at
+the router's access points of the tie net's pins (`flow/eco2/access.tcl`).
+The tie step took out 92 spares whose tie nets kept a router violation,
+and the final step six more whose internal M2 broke the corner spacing of
+M2 to a held wire (found by the sign-off command on the first final
+layout), so release 1.2's layout holds 5,582 spare cells. On it, `signoff
+run signoff/sched_eco2.toml -j 8 --record` gave **SIGNOFF PASS** (29 checks pass, frozen, equiv and rtl among them; antenna, rebuilt, levels, faults and record not applicable; 2,290 s of mutation runs included), and `runs/signoff.csv` holds its rows (`sched_eco2`). The release
+run (`--release`) has not been made yet, so release 1.2 is not released.
+The review of the spare plan
+(design review section 5, findings P1 to P18) changed the grid, the scan
+and clock rules for used spares and the stated limits before run E5; the
+plan changed again after E5 (section 15).
 
 | Target (ECO 2)                                   | Measured                                          | Run, commit |
 |--------------------------------------------------|---------------------------------------------------|-------------|
-| At least 1% of the block's cells as spares       | 5,778 of 85,983 (6.72%), 107 modules, every master at its count (spare inventory on the placed database) | E6 placement trial |
-| Wire budget of the pitch (1% of the period at SS per wire) | not met for the scan flop: every other type within 21.4 um (ICG; the rest within 18.4 um) of every point, the SDFH 44.1 um (25.9 ps against 11.76 ps), since its own M2 covers five of six tracks and the centre has no such span free of release 1.1's wires | E6 placement trial |
-| No cell of release 1.1 moved                     | 0 moved by the placement step | E6 placement trial |
-| Tie nets routed with no wire of 1.1 moved        | run E5 (73 modules, one tie pair each): not met, 174 to 265 router violations; run E6 in progress | E5 |
-| SIGNOFF PASS of `sched_eco2`, release run        | not run: no final layout                          | -- |
-| Spare leakage                                    | 3.4 uW at TT and 34.9 uW at SS for the 107 modules, tie cells included (Liberty state tables at the tie levels, `scripts/spare_leakage.py`); total power not measured | -- |
+| At least 1% of the block's cells as spares       | 5,582 of 85,983 (6.49%) in 107 modules; 61 modules lack one of the 98 spares taken out (spare inventory: count passes, content and ties fail, listed) | E6, ed7c4a6 |
+| Wire budget of the pitch (1% of the period at SS per wire) | not met for seven of 22 types: SDFHx1 44.13 um (25.9 ps against 11.76 ps), ICGx1 25.50, BUFx2 24.41, AND3x1 23.56, OA211x2 23.46, OAI22x1 23.16, XOR2x2 23.00 um against 22.39 um; the others within 21.94 um; context table 22.28 um, register port 9.17 um, issue register 13.46 um | E6, ed7c4a6 |
+| No cell of release 1.1 moved, no held wire changed | 0 moved (placement step and the frozen check), 0 held wires changed (tie step) | E6 |
+| Tie nets routed with no wire of 1.1 moved        | tie nets routed on M2 to M4 in five passes (508, 218, 179, 125, 116 violations); the 92 nets left with a violation were taken out with their spares, and 2,791 remain after the final step | E6 |
+| SIGNOFF PASS of `sched_eco2`, release run        | SIGNOFF PASS (29 checks, goals 8 of 8: hold 0.0072 ns against 0.006, 5,582 cells added against 5,778, 2,791 nets rerouted against 2,889, 0 moved, 0 removed); on the first final layout drc (3 markers of M2.S.6) and routing (6 Corner_Spacing markers) failed at six spare DFFHQNx1 and ICGx1, which the final step now takes out; release run not made | E6, ed7c4a6 |
+| Hold at least +6 ps at SS, TT and FF, both modes; setup at or above 0 | hold +17.6, +13.0 and +7.2 ps at SS, TT and FF in func and in shift; setup +2.2 ps at SS, as release 1.1 | E6 |
+| Insertion at most 350 ps, skew at most 80 ps     | worst insertion 265.3 ps at SS and 172.7 ps at FF, skew 61.4 ps (sign-off figures); clock report at SS 324.8 ps and 62.6 ps | E6 |
+| Spare leakage and total power                    | 3.4 uW at TT and 34.9 uW at SS for 107 full modules by the Liberty state tables (`scripts/spare_leakage.py`; the 98 spares taken out are not subtracted); total power 54.08 mW as in release 1.1, leakage 1.237 mW against 1.234 mW, IR drop 1.66% as in 1.1 | E6 |
+
+![Release 1.2's layout (run E6), with the spare cells in red](runs/img/final-e6.png)
 
 ### Release 1.1 (ECO 1)
 
@@ -245,32 +253,43 @@ the sign-off command 2,488 and the scripts with the views 1,416. The earlier fig
 
 ECO 2's parts that are done: the spare module, grid and tie scheme in
 the specification (section 15) with its review (findings P1 to P18), the
-placement and tie routing steps (`make eco2`), the spare inventory check
-with its self-test (six bad cases, each failing its own item), the spare
-leakage script, the sign-off configuration with its lock check in CI, and
-release 1.1 rebuilt by `make eco1` with no step by hand (run E4).
+placement, tie routing and final steps (`make eco2`), release 1.2's layout
+(run E6), the spare inventory check with its self-test (six bad cases,
+each failing its own item, also on E6's final layout), the scan trace with
+its spare case, the spare leakage script, the sign-off configuration with
+its lock check in CI, and release 1.1 rebuilt by `make eco1` with no step
+by hand (run E4).
 
 Open:
 
-- Release 1.2 is not built. ECO 2's tie routing (run E5) held every wire
-  of release 1.1 and stayed between 174 and 265 router violations over
-  nineteen passes, when it was stopped. Most were shorts on M2 between tie
-  wires and held wires at the modules in the crowded routing over the
-  context table (`spare_r6_c4`, `spare_r6_c3`, `spare_r5_c7` and others).
-  Without a final layout, the sign-off run of `sched_eco2` (frozen, equiv,
-  rtl, timing, power, DRC), its recorded rows, its release run, the
-  scripts and views on the 1.2 layout and the spares' total power are not
-  measured; `signoff/pending` holds a row for each check that needs the
-  layout. A trial that moved modules to the least crowded spot within 3 um
-  broke the wire budget (26.58 um). The frozen check leaves fillers out
-  and fails on a listed filler's name, so the displaced fillers are not
-  named under `except`, unlike the plan.
+- Release 1.2 is signed off (`sched_eco2`, SIGNOFF PASS on run E6's fixed
+  layout) but not released: `signoff run signoff/sched_eco2.toml
+  --release` has not been run on that layout (it takes about 35 minutes and
+  did not fit in this session).
+- The spare inventory fails three items on E6's layout, listed in
+  `signoff/pending` as rows of the project's own: the wire budget of seven
+  of 22 types (the scan flop at 44.1 um, since its own M2 covers five of
+  six tracks and release 1.1's wires leave no such span free in the
+  centre; six more types at 23.0 to 25.5 um where spares were taken out),
+  and content and ties, since 98 spares were taken out (92 whose tie nets
+  kept a router violation, six for corner spacing). The tie step ran five
+  router passes; passes after the second took about a minute, so a higher
+  cap may take fewer spares out (untried). At some pins the router took an
+  access point other than the one its own pin access gave on the first
+  placement, on a track that a held wire uses; the cause was not found.
+- Run E6's routing database was taken from the tie step's failed run: the
+  step as first run counted the 92 removed nets as unrouted (fixed in
+  91eb94c) and wrote the same database under another name. A run of the
+  corrected step has not been made (run record "Run E6", section 4).
+- The site rule does not check corner spacing of M2 to held wires; the six
+  spares that broke it are listed and taken out by the final step rather
+  than kept off those sites.
 - The review's findings left open: routed lengths to the spares (P6), the
-  chip's fault classing of the tied spares (P12), and a reach by type,
-  modules in reach and reach after first use in the inventory (P17). The
-  tie step's stops (router violations, a changed held wire, a tie net
-  without a wire, a pin without access) have not been seen to fail on a
-  bad case, and in run E5 the step did not reach them.
+  chip's fault classing of the tied spares (P12), and modules in reach and
+  reach after first use in the inventory (P17; reach by type is now
+  reported). The tie step's stops on a changed held wire, a tie net without
+  a wire and a pin without access have not been seen to fail on a bad
+  case; its removal of spares with a violation ran in E6.
 - Release 1.0's ECO stage allows two restarts after DRT-1231, and runs R6
   and R10 each used both, stopping on the same two scan pins; a third stop
   on another pin would fail the stage. R10's lock check was not applicable,
@@ -355,9 +374,9 @@ also needs Rumur (Debian package `rumur`).
 | `make signoff-eco1`     | `make eco1`, then `signoff run signoff/sched_eco1.toml` and the project's scripts on the ECO layout (scan shift, four-state on the patched copy, clock report, rule reports, floorplan check, views and their check) |
 | `make eco1-bench`, `make eco1-formal` | signoff's lock, design and bench checks on the patched copy; the ISSUED step proof and its self-test (`eco1-formal-selftest`) |
 | `make eco1-views`, `make eco1-check-views`, `make eco1-image` | hand-off views of the ECO layout and their check; picture with the new cells marked |
-| `make eco2`             | ECO 2 on release 1.1's final database: spare modules placed on their grid with every cell locked (`flow/eco2/spares.tcl`, content in `flow/eco2/spare_module.txt`), tie nets routed alone with every other wire held (`tie_route.tcl`), then release 1.0's final stage; each step saves a database under `build/eco2` |
+| `make eco2`             | ECO 2 on release 1.1's final database: spares and their tie cells placed near their grid points on sites clear of release 1.1's wires, in two passes with the router's access points between them (`flow/eco2/spare_sites.py`, `access.tcl`, `spares.tcl`, content in `flow/eco2/spare_module.txt`), tie nets routed alone with every other wire held and spares whose tie net keeps a violation taken out (`tie_route.tcl`), the spares of `spares_out.txt` taken out (`fix.tcl`), then release 1.0's final stage; each step saves a database under `build/eco2` |
 | `make signoff-eco2`     | `make eco2`, then `signoff run signoff/sched_eco2.toml` and the project's scripts on the 1.2 layout (scan shift, four-state on the patched copy, clock report, rule reports, floorplan check, spare inventory, views and their check) |
-| `make eco2-spare-inventory`, `make eco2-spare-inventory-selftest`, `make eco2-lock`, `make eco2-image` | spare inventory measured from the layout and compared with `doc/spare_inventory.txt`, and its bad cases; signoff's lock and design checks of ECO 2; picture with the spares marked |
+| `make eco2-spare-inventory`, `make eco2-spare-inventory-selftest`, `make eco2-scan-shift-selftest`, `make eco2-lock`, `make eco2-image` | spare inventory measured from the layout and compared with `doc/spare_inventory.txt`, and its bad cases; a spare scan flop put to use outside the chains, which the scan trace must fail; signoff's lock and design checks of ECO 2; picture with the spares marked |
 
 The test command is `make ci`. Every stage writes its database under
 `build/sched/` and is redone only when the content of its inputs changes.
