@@ -43,6 +43,7 @@ package sched_ref;
   localparam logic [15:0] ADDR_DROPPED_EVENT    = 16'h0009;
   localparam logic [15:0] ADDR_UNEXPECTED_RDV   = 16'h000A;
   localparam logic [15:0] ADDR_CREDIT_SATURATED = 16'h000B;
+  localparam logic [15:0] ADDR_ISSUED           = 16'h000C;
   localparam logic [15:0] ADDR_CONTEXT_BASE     = 16'h1000;
 
   localparam logic [31:0] RESET_CLASS_ENABLE  = 32'h0000_000F;
@@ -176,6 +177,108 @@ package sched_ref;
   endclass
 
   // ---------------------------------------------------------------------------
+  // Issued-request counter
+  // ---------------------------------------------------------------------------
+
+  // Counts at the work link itself, so there is no latency allowance. A read
+  // counts the requests before the edge one cycle ahead of the edge that
+  // performs it, and a clear drops those at or before the edge that performs
+  // it. Both lie within the access, from the first edge after cfg_req rises
+  // to the edge before cfg_ack is seen.
+  class issued_counter;
+    longint accepts[$];
+    longint clear_first;
+    longint clear_last;
+
+    function new();
+      reset(0);
+    endfunction
+
+    function void reset(longint now);
+      accepts.delete();
+      clear_first = now;
+      clear_last  = now;
+    endfunction
+
+    function void add(longint now);
+      accepts.push_back(now);
+    endfunction
+
+    function void clear(longint first, longint last);
+      longint keep[$];
+      foreach (accepts[i])
+        if (accepts[i] >= first)
+          keep.push_back(accepts[i]);
+      accepts     = keep;
+      clear_first = first;
+      clear_last  = last;
+    endfunction
+
+    // Requests counted by a read that counts up to an edge from first to last
+    function longint lower(longint first);
+      longint result = 0;
+      foreach (accepts[i])
+        if (accepts[i] > clear_last && accepts[i] < first)
+          result++;
+      return result;
+    endfunction
+
+    function longint upper(longint last);
+      longint result = 0;
+      foreach (accepts[i])
+        if (accepts[i] > clear_first && accepts[i] < last)
+          result++;
+      return result;
+    endfunction
+
+    // The value wraps at 2^32
+    function bit allows(logic [31:0] value, longint first, longint last);
+      longint low  = lower(first);
+      longint high = upper(last);
+      return high >= low && 32'(value - 32'(low)) <= 32'(high - low);
+    endfunction
+
+    // The edge before which a read returning value counted, or -1 when the
+    // requests around it, or around the last clear, leave that open
+    function longint read_edge(logic [31:0] value);
+      longint counted = 0;
+      longint previous = -1;
+      foreach (accepts[i])
+        if (accepts[i] > clear_first && accepts[i] <= clear_last)
+          return -1;
+      foreach (accepts[i])
+        if (accepts[i] > clear_last) begin
+          if (counted == longint'(value))
+            return previous >= 0 && accepts[i] == previous + 1 ? accepts[i] : -1;
+          counted++;
+          previous = accepts[i];
+        end
+      return -1;
+    endfunction
+
+    // Requests counted up to read_at after a clear at clear_at
+    function longint between(longint clear_at, longint read_at);
+      longint result = 0;
+      foreach (accepts[i])
+        if (accepts[i] > clear_at && accepts[i] < read_at)
+          result++;
+      return result;
+    endfunction
+
+    // First edge from first to last without a request, or -1
+    function longint first_gap(longint first, longint last);
+      longint expected = first;
+      foreach (accepts[i])
+        if (accepts[i] >= first && accepts[i] <= last) begin
+          if (accepts[i] != expected)
+            return expected;
+          expected++;
+        end
+      return expected <= last ? expected : -1;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Context
   // ---------------------------------------------------------------------------
 
@@ -251,6 +354,7 @@ package sched_ref;
     value_history  class_weight;
     value_history  rdv_threshold;
     status_counter counters[4];
+    issued_counter issued;
     int            intake[$];
     longint        accepted_total;
     longint        sent_total;
@@ -263,6 +367,7 @@ package sched_ref;
       rdv_threshold = new(RESET_RDV_THRESHOLD, 0);
       foreach (counters[i])
         counters[i] = new();
+      issued = new();
       reset(0);
     endfunction
 
@@ -274,6 +379,7 @@ package sched_ref;
       rdv_threshold.reset(RESET_RDV_THRESHOLD, now);
       foreach (counters[i])
         counters[i].reset(now);
+      issued.reset(now);
       intake.delete();
     endfunction
 
@@ -548,6 +654,7 @@ package sched_ref;
         ADDR_DROPPED_EVENT:       counters[COUNTER_DROPPED_EVENT].clear(first, now);
         ADDR_UNEXPECTED_RDV:      counters[COUNTER_UNEXPECTED_RDV].clear(first, now);
         ADDR_CREDIT_SATURATED:    counters[COUNTER_CREDIT_SATURATED].clear(first, now);
+        ADDR_ISSUED:              issued.clear(first + 1, now);
         default: ;
       endcase
       if (address >= ADDR_CONTEXT_BASE) begin
@@ -620,6 +727,9 @@ package sched_ref;
             return $sformatf("counter %h reads %0d, expected %0d to %0d", address, data, low, high);
           return "";
         end
+        ADDR_ISSUED:
+          return issued.allows(data, first + 1, now) ? "" :
+                 $sformatf("ISSUED reads %0d, expected %0d to %0d", data, issued.lower(first + 1), issued.upper(now));
         default: ;
       endcase
 

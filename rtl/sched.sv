@@ -117,6 +117,7 @@ module sched
   logic [1:0]                       count_dropped_event;
   logic                             count_unexpected_rdv;
   logic                             count_credit_saturated;
+  logic                             count_work_issued;
 
   sched_regs u_regs (
     .clk                    (clk),
@@ -144,7 +145,8 @@ module sched
     .count_dropped_desc     (count_dropped_desc),
     .count_dropped_event    (count_dropped_event),
     .count_unexpected_rdv   (count_unexpected_rdv),
-    .count_credit_saturated (count_credit_saturated)
+    .count_credit_saturated (count_credit_saturated),
+    .count_work_issued      (count_work_issued)
   );
 
   // ---------------------------------------------------------------------------
@@ -344,6 +346,9 @@ module sched
     .read_frees_slot (read_frees_slot),
     .read_data     (read_data)
   );
+
+  // Work requests accepted at the work link, counted in ISSUED
+  assign count_work_issued = work_valid && work_ready;
 
   sched_store u_store (
     .clk           (clk),

@@ -139,6 +139,7 @@ module sched_arbiter
   // Class choice
   logic [CLASSES-1:0][WEIGHT_BITS-1:0] budget;
   logic [CLASS_BITS-1:0]               class_pointer;
+  logic [CLASS_BITS-1:0]               reload_pointer;
   logic [CLASSES-1:0]                  budget_left;
   logic [CLASSES-1:0]                  eligible;
   logic                                reload;
@@ -154,8 +155,12 @@ module sched_arbiter
   logic [CLASSES-1:0] pick_eligible;
   logic [CLASSES-1:0] pick_any;
 
+  // Budget grants take the eligible classes in turn from the class after the
+  // last grant. Reload grants take the classes with a ready context in turn
+  // from the class after the last reload grant, so budget grants between
+  // reloads do not decide which class a reload serves.
   assign pick_eligible = first_class(eligible, class_pointer);
-  assign pick_any      = first_class(class_has, class_pointer);
+  assign pick_any      = first_class(class_has, reload_pointer);
   assign class_pick    = reload ? pick_any : pick_eligible;
   assign granting   = grant_admit & class_has != '0;
 
@@ -274,6 +279,13 @@ module sched_arbiter
       class_pointer <= '0;
     else if (granting)
       class_pointer <= grant_class + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_clear_n)
+      reload_pointer <= '0;
+    else if (granting && reload)
+      reload_pointer <= grant_class + 1'b1;
   end
 
   // ---------------------------------------------------------------------------

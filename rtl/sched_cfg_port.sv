@@ -79,7 +79,10 @@ module sched_cfg_port (
 
   // A new request waits until the core has dropped its acknowledge of the
   // last one. An acknowledge seen while the core is in reset is ignored,
-  // because the reset may have undone the access behind it.
+  // because the reset may have undone the access behind it. cfg_ack rises
+  // only when an access completes and falls with the request or for good
+  // when the core is seen in reset; acknowledged alone holds off the next
+  // start until cfg_req has fallen.
   assign start       = request_pin && !request_level && !acknowledged && !acknowledge_seen;
   assign complete    = request_level && acknowledge_seen && !core_reset_seen;
   assign release_ack = acknowledged && !request_pin;
@@ -94,7 +97,7 @@ module sched_cfg_port (
     end else begin
       request_level <= start || (request_level && !complete);
       acknowledged  <= acknowledged_next;
-      ack_flop      <= acknowledged_next && !core_reset_seen;
+      ack_flop      <= (complete || (ack_flop && !release_ack)) && !core_reset_seen;
     end
   end
 

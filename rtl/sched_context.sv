@@ -176,9 +176,14 @@ module sched_context
     logic [CREDIT_BITS-1:0] spent_idle;
     logic [CREDIT_BITS-1:0] spent_granted;
 
+    // A limit write takes effect on the ready bits in its own cycle: both
+    // credit terms compare against the written value.
+    logic [CREDIT_BITS-1:0] limit_next;
+
+    assign limit_next          = limit_hit ? write_value : limit_q;
     assign spent_plus          = spent_q + 1'b1;
-    assign credit_left         = spent_q < limit_q;
-    assign credit_left_granted = {1'b0, spent_q} + 1'b1 < {1'b0, limit_q};
+    assign credit_left         = spent_q < limit_next;
+    assign credit_left_granted = {1'b0, spent_q} + 1'b1 < {1'b0, limit_next};
     assign spent_idle          = update_hit ? update_spent : spent_q;
     assign spent_granted       = update_hit ? update_spent_granted : spent_plus;
 
@@ -193,11 +198,10 @@ module sched_context
                              :                occupancy_q - 1'b1;
     assign head_granted      = frees_slot ? head_next_slot : head_q;
 
-    // Ready without and with a grant in this cycle, from the present state
-    // and this cycle's allocation. Returns, events and configuration are
-    // left out. They only add readiness, so the bits may trail them by a
-    // cycle but never run ahead. A limit write can take credit away, so it
-    // clears the bits for one cycle.
+    // Ready without and with a grant in this cycle, from the present state,
+    // this cycle's allocation and this cycle's limit write. Returns, events
+    // and the other configuration writes are left out. They only add
+    // readiness, so the bits may trail them by a cycle but never run ahead.
     logic enabled;
     logic into_empty;
     logic behind_head;
@@ -206,7 +210,6 @@ module sched_context
     logic ready_idle;
     logic ready_granted;
     logic fresh_granted;
-    logic keep_ready;
 
     assign enabled            = class_enable[class_q];
     assign into_empty         = allocate_hit & occupancy_q == '0;
@@ -225,18 +228,17 @@ module sched_context
                          & ~send_rts
                          & ~((cts_received | wait_done) & head_large_granted);
     assign fresh_granted = behind_head & frees_slot;
-    assign keep_ready    = reset_clear_n & ~limit_hit;
 
     // The ready bit lets level 1 pick a context whose head was allocated in
     // this cycle. The grantable bit holds such a head back for one cycle, so
     // that a slot is granted two cycles after its push at the earliest.
     always_ff @(posedge clk) begin
       if (grant[c]) begin
-        ready_q     <= keep_ready & ready_granted;
-        grantable_q <= keep_ready & ready_granted & ~fresh_granted;
+        ready_q     <= reset_clear_n & ready_granted;
+        grantable_q <= reset_clear_n & ready_granted & ~fresh_granted;
       end else begin
-        ready_q     <= keep_ready & ready_idle;
-        grantable_q <= keep_ready & ready_idle & ~into_empty;
+        ready_q     <= reset_clear_n & ready_idle;
+        grantable_q <= reset_clear_n & ready_idle & ~into_empty;
       end
     end
 

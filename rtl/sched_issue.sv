@@ -164,8 +164,8 @@ module sched_issue
   // A grant in the next cycle is admitted if the queue and output register
   // can take it, the two grants behind it in the pipeline and one more in
   // the current cycle, with no request leaving in the meantime. The grant
-  // of the current cycle is counted whether or not it is made, which keeps
-  // the late grant_valid out of this register.
+  // of the current cycle is counted when it is admitted, whether or not it
+  // is made, which keeps the late grant_valid out of this register.
   assign held_next = 3'(output_valid) + 3'(queue_count) + 3'(data_valid)
                    - 3'(output_valid && work_ready);
 
@@ -173,7 +173,7 @@ module sched_issue
     if (!reset_clear_n) begin
       grant_admit <= 1'b0;
     end else begin
-      grant_admit <= (held_next + 3'(address_valid)) <= 3'(CAPACITY - 2);
+      grant_admit <= (held_next + 3'(address_valid) + 3'(grant_admit)) <= 3'(CAPACITY - 1);
     end
   end
 
