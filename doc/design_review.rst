@@ -48,8 +48,8 @@ B1    The grant loop was given 1,050 ps and about 30 gate levels, leaving   medi
       out clock-to-QN, setup, derates and wire.                                     Level 2 at the centre of the context table, reset       loop
                                                                                     folded into the next-state select.
 B2    An event update in one cycle (register, decode, 128-to-1 read,        medium  Split into E1 (read) and E2 (update), with grants       placed STA at SS, event
-      saturating add, write-back) takes about 1,160 ps before derates.              merged and a second event bypassed. Grantable four      path, and credit
-                                                                                    cycles after the port register.
+      saturating add, write-back) takes about 1,160 ps before derates.              merged and a second event bypassed. The context is      path, and credit
+                                                                                    granted in cycle *t* + 5.
 B3    Clock nets above the leaf level end on M1 pins, so a literal clock    medium  Via stack and landing metal within 1.0 um of a clock    clock layer report on the
       layer report cannot reach zero.                                               cell pin count as pin access. Those nets are routed on  first routed database
                                                                                     M5 to M7.                                               (run R8: 0 misses)
@@ -107,7 +107,9 @@ R3    Group numbers 16 to 31 exist in the upper five bits. A read of        low 
       context 128 or 256 must read 0.                                               address decode reads 0 for an invalid context.          0x1201, 0x1202, 0x13FC)
 R4    Occupancy counts from allocation in I1, while the ports document      low     Unchanged by this structure. An accepted descriptor     full_ring
       counts every accepted descriptor. A descriptor between acceptance             counts from its allocation in I1, one or two cycles
-      and allocation is not counted.                                                after the handshake, and is counted before any grant.
+      and allocation is not counted.                                                after the handshake or later while its ring or the
+                                                                                    write buffer is full, and is counted before any grant.
+                                                                                    Section 5.2 of the ports document states it.
 R5    Stage 2 (group select across the table, 9-bit subtract, register)     medium  Estimated in section 3.7 at 1,050 ps of 1,176 ps.       run R5, placed STA
       has no budget row, at 128 or 160 contexts.                                    Its slack is read from the placed database.             (func, SS)
 R6    416 group flops and 26 stage-2 flops change the flop count, the       medium  They are not gated and have no reset, as the flat       run R5 synthesis and
@@ -120,7 +122,7 @@ R7    rst_n falls between the stages. Does the access complete with data    low 
 R8    An unused rendezvous code read through stage 2.                       low     Read as IDLE (section 3.7). An unused code returns to   formal/sched_rdv.sby
                                                                                     a used one in the next cycle.
 R9    The E1 read and the intake lookup are still flat 128-to-1 reads and   open    Left as they are. A registered split of E1 would move   run R5 (wire map of the
-      may be built the same way.                                                    the grant of section 3.6 to *t* + 5. Run R5 measures    event read)
+      may be built the same way.                                                    the grant of section 3.6 to *t* + 6. Run R5 measures    event read)
                                                                                     what the E1 read carries.
 ====  ====================================================================  ======  ======================================================  ==========================
 

@@ -199,9 +199,11 @@ Addresses and fields are in "Send scheduler: ports and registers", section
    credits, since the count follows the limit.
 6. Write ``CLASS_ENABLE`` with the classes in use.
 
-The threshold must be set before descriptors are posted, because the large
-flag of a descriptor is fixed when it is accepted. Step 2 holds all grants
-until step 6, so the arbiter starts with all contexts programmed.
+The threshold must be set before descriptors are posted. A descriptor takes
+the threshold in force when it takes its slot, which for a descriptor held
+behind a full ring can be long after its transfer, and its large flag is
+then fixed. Step 2 holds all grants until step 6, so the arbiter starts with
+all contexts programmed.
 
 7 Descriptor link
 =================

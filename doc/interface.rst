@@ -73,8 +73,8 @@ Bits        Name    Meaning
 ==========  ======  ==================================================
 
 A descriptor is *large* when its length is greater than the rendezvous
-threshold (register ``RDV_THRESHOLD``) in force when the descriptor is
-accepted. The large flag is fixed at acceptance and travels with the slot.
+threshold (register ``RDV_THRESHOLD``) in force when the descriptor takes its
+slot (section 5.2). The flag is then fixed and travels with the slot.
 
 A descriptor for an invalid context is accepted, dropped and counted in
 ``DROPPED_DESC``. A descriptor for a context whose ring holds 16 descriptors
@@ -190,9 +190,9 @@ always expected, and so is a DONE sent after the data send was seen.
 3.3 Ready and grantable
 -----------------------
 
-A context is ready when its ring holds a descriptor, ``C`` is greater than 0,
-its class is enabled in ``CLASS_ENABLE``, its state is not WAIT_CTS, and its
-state is not WAIT_DONE with a large head.
+A context is ready when its occupancy (section 5.2) is above 0, ``C`` is
+greater than 0, its class is enabled in ``CLASS_ENABLE``, its state is not
+WAIT_CTS, and its state is not WAIT_DONE with a large head.
 
 A credit return presented at the port in cycle *t* makes its context
 grantable by cycle *t* + 6. For a context that lacks only that credit, with
@@ -278,8 +278,9 @@ Address       Name              Access  Reset       Fields
 Unlisted bits read 0. The 16-bit counters saturate at 0xFFFF, and a write
 of any value to a counter clears it (WC). Writes to read-only registers are
 ignored. ``CTX_STATE`` is a snapshot taken in the core cycle of the access.
-The occupancy counts every accepted descriptor that has not yet left by a
-grant that frees its slot (an eager or data send).
+The occupancy counts every descriptor that has taken its slot (one or two
+cycles after its transfer, later while its ring or the write buffer is full)
+and has not yet left by a grant that frees it (an eager or data send).
 
 ``ISSUED`` was added in release 1.1 (ECO 1). It counts a work request at
 each rising edge of ``clk`` at which ``work_valid`` and ``work_ready`` are
@@ -293,8 +294,9 @@ performs the read, and none accepted later. Both edges lie between the rise
 of ``cfg_req`` and the rise of ``cfg_ack``, and seen at the ports the order
 of the access against transfers inside that window is free. Release 1.0 returns 0 at 0x000C, as for any unmapped address.
 
-The acknowledge data has no reset. It is loaded only when the core performs
-a read, so ``cfg_rdata`` stays stable while ``cfg_ack`` is 1, also when
+The acknowledge data has no reset. It is loaded at every access, a write
+taking the register's value before the write, and holds until the next
+access, so ``cfg_rdata`` stays stable while ``cfg_ack`` is 1, also when
 ``rst_n`` falls during that time.
 
 5.3 Ordering

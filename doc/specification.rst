@@ -143,6 +143,11 @@ limit of 0 resumes with its full allowance when the old limit is written
 back. The ready bit compares S with L, and ``CTX_STATE`` forms C = L - S on
 the status read. A return cut at S = 0 is counted as saturated.
 
+The ready bit is formed from the stored state and the allocation of its own
+cycle. Credit returns and rendezvous events can only add readiness, so they
+are left out of it, and the bit follows them one cycle after they are
+stored.
+
 3.4 Rendezvous
 --------------
 
@@ -182,7 +187,8 @@ but loses no descriptor.
 -------------------------
 
 The table below follows a credit return presented at the port in cycle *t*
-to a context that lacks only that credit.
+to a context that lacks only that credit. The ready bit is loaded a cycle
+after the count, because it is formed from the stored count (section 3.3).
 
 =================================  =====================
 Step                               Register loads at end
@@ -190,13 +196,13 @@ Step                               Register loads at end
 Event port register (E0)           *t*
 Context state read (E1)            *t* + 1
 Count update (E2)                  *t* + 2
-Ready bit                          *t* + 2
-Level-1 candidate (G-1)            *t* + 3
-Grant (G)                          *t* + 4
+Ready bit                          *t* + 3
+Level-1 candidate (G-1)            *t* + 4
+Grant (G)                          *t* + 5
 =================================  =====================
 
-The context is granted in cycle *t* + 4, inside the limit of *t* + 6. Its
-work request is on ``work_data`` from cycle *t* + 7.
+The context is granted in cycle *t* + 5, inside the limit of *t* + 6. Its
+work request is on ``work_data`` from cycle *t* + 8.
 
 3.7 Status read
 ---------------
@@ -324,14 +330,17 @@ and registers", section 6.2.
 5.3 Clock gating
 ----------------
 
-Each group of 8 contexts has three clock gates (ICG), one for its
-configuration (limit and class), one for its slot flags and one for its tail.
-A gate is enabled by a registered superset of the updates that its group can
-receive, and is forced on while ``reset_clear_n`` is asserted so that gated
-flops see clock edges during reset. Flops that a grant updates (head,
-occupancy, credit count, ready bit and rendezvous state) keep load enables,
-because a grant is known only late in its cycle. The gates pass all edges
-while ``scan_en`` is 1.
+Each group of 8 contexts has three clock gates (ICG). The first clocks the
+configuration (limit and class) and is enabled by a limit or class write to
+the group. The second clocks the slot flags and is enabled by a descriptor
+of the group in I1. The third clocks tail, head, occupancy and spent credits
+and is enabled by a descriptor of the group in I1, a credit update of the
+group in E2 or a level-1 candidate of the group, which every grant of the
+group needs. The enables are formed from registers and are forced on while
+``reset_clear_n`` is asserted, so that gated flops see clock edges during
+reset. Only the ready bits and the rendezvous state keep load enables on the
+free clock, because class enables and rendezvous events change them without
+an update of the group. The gates pass all edges while ``scan_en`` is 1.
 
 6 Floorplan
 ===========
