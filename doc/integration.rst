@@ -130,16 +130,20 @@ constraint views but not by the timing models (section 10.3).
 (clk_cfg domain). Each is asserted asynchronously and released through a
 two-stage synchronizer in its domain, so the two need no order between
 them at assertion or at release. Both clocks must run while either reset is
-low. The minimum lengths and first accesses are listed below, with edge 1 as
-the first rising edge at which the reset is sampled high.
+low. Both clocks may run below their rated rates, with clk at least three
+times as fast as clk_cfg. The minimum lengths and first accesses are listed
+below, with edge 1 as the first rising edge at which the reset is sampled
+high.
 
-=========  =======  ====================  ============================================
-Reset      Clock    Minimum low           First access after release
-=========  =======  ====================  ============================================
-rst_n      clk      32 cycles (37.6 ns)   events from edge 3, descriptors from edge 4
-rst_cfg_n  clk_cfg  4 cycles              a pending request is acknowledged once the
-                                          block has left reset
-=========  =======  ====================  ============================================
+=========  =======  ===========================  ============================================
+Reset      Clock    Minimum low                  First access after release
+=========  =======  ===========================  ============================================
+rst_n      clk      32 cycles of clk and more    events from edge 3, descriptors from edge 4
+                    than 3 periods of clk_cfg
+                    (37.6 ns at rated clocks)
+rst_cfg_n  clk_cfg  4 cycles                     a pending request is acknowledged once the
+                                                 block has left reset
+=========  =======  ===========================  ============================================
 
 ``rst_cfg_n`` alone leaves the core configured and scheduling. ``rst_n``
 alone clears the core, including all rings, counts, limits and classes, and
@@ -213,8 +217,8 @@ accepted until a grant frees a slot of that context. The link has one queue,
 so it holds ``desc_ready`` low for all contexts meanwhile (head-of-line
 blocking). No accepted descriptor is lost. Software avoids the blocking by
 keeping no more than 16 descriptors of a context in the block, counting each
-from its posting until its work request is seen through the packet engine,
-or by reading the occupancy in ``CTX_STATE`` before posting.
+from its posting until its eager or data send is seen through the packet
+engine, or by reading the occupancy in ``CTX_STATE`` before posting.
 
 8 Credit limits
 ===============

@@ -85,8 +85,8 @@ before ``desc_ready`` falls, and then takes none. Because the link
 has one queue, such a descriptor holds ``desc_ready`` low for every context
 (head-of-line blocking). No accepted descriptor is ever lost. The host can
 avoid the blocking by reading each context's occupancy (``CTX_STATE``) or by
-keeping count of its own sends and the work requests it sees returned
-through the packet engine.
+counting each descriptor from its posting until its eager or data send is
+seen through the packet engine.
 
 2.3 Credit and rendezvous events
 --------------------------------
@@ -95,12 +95,13 @@ Events have no back-pressure. One credit return and one rendezvous event can
 arrive in every cycle, for the same or different contexts.
 
 * ``credit_valid`` returns ``credit_count`` credits to context ``credit_ctx``.
-  A count of 0 changes nothing.
+  A count of 0 leaves the credit count unchanged.
 * ``rdv_valid`` delivers a rendezvous event to context ``rdv_ctx``. ``rdv_kind``
   is 0 for clear-to-send (CTS) and 1 for completion (DONE).
 
-An event for an invalid context is ignored and counted in ``DROPPED_EVENT``
-(a credit return and a rendezvous event in one cycle count 2).
+An event for an invalid context, a return of count 0 included, is ignored
+and counted in ``DROPPED_EVENT`` (a credit return and a rendezvous event in
+one cycle count 2).
 
 2.4 Work requests
 -----------------
@@ -121,6 +122,9 @@ Bits        Name        Meaning
 [79:78]     opcode      0 eager send, 1 request-to-send (RTS),
                         2 rendezvous data send, 3 never sent
 ==========  ==========  =============================================
+
+After ``rst_n`` every ring starts at slot 0, and a context's descriptors
+take its slots in order, from 0 up to 15 and then from 0 again.
 
 Work requests of one context leave in the order of its descriptors. An RTS
 carries the large descriptor and is followed, after a CTS, by a rendezvous
@@ -209,7 +213,8 @@ ready contexts, the arbiter grants one per cycle.
 
 * Within a class, groups are served in round-robin order, and the contexts of
   one group in round-robin order. A ready context of an enabled class is
-  granted within ``NUM_CONTEXTS`` grants of its class.
+  granted within ``NUM_CONTEXTS`` grants of its class, counted from the
+  cycle in which the context becomes ready.
 * Between classes, each class has a weight ``W`` (``CLASS_WEIGHT``, 0 to 255)
   and a budget counter. A grant of a class with a ready context and budget
   left takes one unit of its budget. When no class with a ready context has
@@ -343,7 +348,8 @@ throughput shows it at the ports.
 
 ``rst_n`` resets the core (clk domain) and ``rst_cfg_n`` the register port
 (clk_cfg domain). Each is asserted asynchronously and released
-synchronously. Both clocks must run while either reset is low.
+synchronously. Both clocks must run while either reset is low. clk_cfg may
+stop between accesses while both resets are high.
 
 ==================================  ===========================================  =====================================
 Condition                           Core (clk)                                   Register port (clk_cfg)
@@ -377,15 +383,17 @@ as for any access completed before it.
 6.2 Minimum length and release
 ------------------------------
 
-``rst_n`` must stay low for at least 32 cycles of ``clk`` (more than three
-periods of ``clk_cfg``), and ``rst_cfg_n`` for at least 4 cycles of
-``clk_cfg``. Shorter pulses leave the block in an undefined state.
+Both clocks may run below their rated rates (section 2.1), with ``clk`` at
+least three times as fast as ``clk_cfg``. ``rst_n`` must stay low for at
+least 32 cycles of ``clk`` and more than three periods of ``clk_cfg``, and
+``rst_cfg_n`` for at least 4 cycles of ``clk_cfg``. Shorter pulses leave the
+block in an undefined state.
 
 Edge 1 of a domain is the first rising edge of its clock at which its reset
 is sampled high. After ``rst_n`` rises:
 
-* credit and rendezvous events sampled at edges 1 and 2 are dropped, and
-  those from edge 3 onwards are taken;
+* credit and rendezvous events sampled at edges 1 and 2 are dropped without
+  being counted, and those from edge 3 onwards are taken;
 * ``desc_ready`` is 0 up to and including edge 3, so the first descriptor
   can be taken at edge 4;
 * ``work_valid`` stays 0 until a descriptor has been accepted and granted.

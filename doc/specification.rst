@@ -317,10 +317,16 @@ then clear part of a register-port request and let the rest load, and the
 core would perform an access with part of its address or data cleared.
 ``reset_clear_n`` changes only after an edge, so all clears act at one edge.
 
-``rst_n`` must stay low for at least 32 clk cycles. That is 37.6 ns, so the
-pulse holds at least three clk_cfg edges, enough for the core-in-reset flag
-to pass its two-stage synchronizer when the first sample is lost. It also
-covers the two core edges of ``reset_clear_n`` and the clock-gate enables.
+``rst_n`` must stay low for at least 32 clk cycles and more than three
+clk_cfg periods. The clk_cfg periods give three clk_cfg edges, enough for
+the core-in-reset flag to pass its two-stage synchronizer when the first
+sample is lost, and the 32 cycles cover the two core edges of
+``reset_clear_n`` and the clock-gate enables. At the rated clocks 32 cycles
+are 37.6 ns, which meets both. The flag is set three clk edges after
+``rst_n`` falls, so it reaches the synchronizer within one clk_cfg period
+while clk runs at least three times as fast as clk_cfg. The acknowledge
+window of 4 clk_cfg cycles ("Send scheduler: ports and registers", section
+6.1) rests on that ratio.
 ``rst_cfg_n`` must stay low for at least 4 clk_cfg cycles. That leaves three
 clean samples after a possibly lost first one, two to pass the synchronizer
 and one at which the clears act. Both clocks must run while either reset is
