@@ -164,11 +164,13 @@ is given in "Send scheduler: ports and registers", section 6.
 
 The test ports (``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``) are on the south edge. Functional mode holds ``scan_en``
-and ``test_mode`` at 0. Shift mode sets both to 1 and runs both clocks at
-10 ns. Chains 0 to 14 are clocked by clk and chain 15 by clk_cfg, and chain
-*i* runs from ``scan_in[i]`` to ``scan_out[i]``. In run P1 chains 0 to 14
-held 543 or 544 flops and chain 15 held 89. The chains are stitched again at
-each placement, so their lengths follow the netlist.
+and ``test_mode`` at 0. Shift mode holds ``test_mode`` at 1 and runs both
+clocks at 10 ns, and the tester moves ``scan_en`` between shift and capture
+within the scan budget of section 3. Chains 0 to 14 are clocked by clk and
+chain 15 by clk_cfg, and chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``. In run P1 chains 0 to 14 held 543 or 544 flops and chain 15
+held 89. The chains are stitched again at each placement, so their lengths
+follow the netlist.
 
 Each scan flop passes its data inverted, so a chain of *n* flops complements
 its input *n* times. The tester holds ``rst_n`` and ``rst_cfg_n`` high during

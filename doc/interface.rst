@@ -218,9 +218,10 @@ ready contexts, the arbiter grants one per cycle.
 * Between classes, each class has a weight ``W`` (``CLASS_WEIGHT``, 0 to 255)
   and a budget counter. A grant of a class with a ready context and budget
   left takes one unit of its budget. When no class with a ready context has
-  budget left, every budget is reloaded with its weight and one ready
-  context is granted in round-robin order over the classes in the same
-  cycle, and charged to the reloaded budget. Over a long run, classes that
+  budget left, every budget is reloaded with its weight, and one ready
+  context is granted in the same cycle and charged to the reloaded budget of
+  its class. Reload grants take the classes that hold a ready context in
+  turn, apart from the budget grants. Over a long run, classes that
   are always ready receive grants in the ratio of their weights, and a class
   of weight 0 is served only in reload cycles. The arbiter never idles while
   a context is ready.
@@ -378,7 +379,9 @@ The core's in-reset flag reaches the register port through a two-stage
 synchronizer on ``clk_cfg``. An access that the core completed before its
 reset took hold can therefore still be acknowledged up to 4 cycles of
 ``clk_cfg`` after ``rst_n`` falls. Its effect is then undone by the reset,
-as for any access completed before it.
+as for any access completed before it. Once the flag is seen, ``cfg_ack``
+falls, also while ``cfg_req`` is high, and stays low until the next access
+completes.
 
 6.2 Minimum length and release
 ------------------------------

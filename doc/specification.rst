@@ -100,24 +100,35 @@ it when it is the only ready context. The other assumes no grant. The level-2
 result selects between them.
 
 In cycle G, level 2 checks each candidate against the current ready bit,
-chooses a class by its budget counter and grants one group of that class by
-round robin. A class weight is loaded into its counter on reload. When no
-class with a valid candidate has budget left, level 2 grants by plain round
-robin in the same cycle and reloads all counters. A weight of 0 therefore
-means lowest priority, and the arbiter does not idle while a context is
-ready. The grant updates credit, head, occupancy, rendezvous state and the
-ready bit of that context at the end of cycle G.
+chooses a class and grants one group of that class by round robin. A budget
+grant takes the first class with a valid candidate and budget left at or
+after the class pointer, which every grant moves to the class after its own,
+and takes one unit of that budget. When no class with a valid candidate has
+budget left, level 2 reloads every counter with its class weight and grants
+in the same cycle. A reload grant takes the first class with a valid
+candidate at or after the reload pointer, which only reload grants move, so
+budget grants between reloads do not decide which class a reload serves. A
+weight of 0 means lowest priority, and the arbiter does not idle while a
+context is ready. The grant updates credit, head, occupancy, rendezvous
+state and the ready bit of that context at the end of cycle G.
 
 3.2 Issue path
 --------------
 
 The grant register drives the macro address in cycle G+1. Read data is
-captured in the output queue in G+2, and ``work_valid`` rises in G+3. A grant
-is admitted only when the output queue can hold it together with the grants
-already in flight, so ``work_ready`` low stalls the arbiter without dropping
-a request. ``work_ready`` is not registered. It drives the output register
-load enable and the queue read pointer directly, because a registered ready
-would present an accepted request a second time.
+captured in the output queue in G+2, and ``work_valid`` rises in G+3. A
+grant is admitted only when the output queue can hold it together with the
+grants already in flight, so ``work_ready`` low stalls the arbiter without
+dropping a request. The admit bit of the next cycle is registered. It is set
+when the requests held after the current edge (output register, 3-entry
+queue and read data stage, less one accepted at that edge), the grant in G+1
+and, if the current cycle is admitted, the grant of the current cycle sum to
+at most 3, one less than the four places of the queue and the output
+register. The grant of an admitted cycle is counted whether or not it is
+made, because the grant arrives too late for this register. ``work_ready``
+is not registered. It drives the output register load enable and the queue
+read pointer directly, because a registered ready would present an accepted
+request a second time.
 
 3.3 Event path and credits
 --------------------------
@@ -143,10 +154,11 @@ limit of 0 resumes with its full allowance when the old limit is written
 back. The ready bit compares S with L, and ``CTX_STATE`` forms C = L - S on
 the status read. A return cut at S = 0 is counted as saturated.
 
-The ready bit is formed from the stored state and the allocation of its own
-cycle. Credit returns and rendezvous events can only add readiness, so they
-are left out of it, and the bit follows them one cycle after they are
-stored.
+The ready bit is formed from the stored state and from the allocation and
+limit write of its own cycle, comparing S with the written limit in the
+cycle of the write. Credit returns and rendezvous events can only add
+readiness, so they are left out of it, and the bit follows them one cycle
+after they are stored.
 
 3.4 Rendezvous
 --------------
@@ -284,15 +296,19 @@ paths through it are estimates.
 The block has two clocks, named after their ports in both modes. In
 functional mode (``func``, with ``scan_en`` and ``test_mode`` at 0) clk runs
 at 1.176 ns (850 MHz) and clk_cfg at 10 ns, asynchronous to clk. In shift
-mode (``shift``, with both at 1) both clocks run at 10 ns.
+mode (``shift``, with ``test_mode`` at 1) both clocks run at 10 ns, and
+``scan_en``, which the tester moves between shift and capture, is timed as
+an input of both clocks with the scan port budget of section 11.3.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 35 ps
 of setup and 8 ps of hold uncertainty and 5% derates early and late. The
 register port crosses to the core by a four-phase level handshake, with
 request and acknowledge each passing a two-stage synchronizer. Address and
 data are held stable while the request is high and are taken as qualified
-data. A flag that the core is in reset crosses to clk_cfg the same way and
-holds ``cfg_ack`` low.
+data. ``cfg_ack`` rises only when an access completes and falls with the
+request. A flag that the core is in reset crosses to clk_cfg the same way.
+While the flag is seen no access completes, and ``cfg_ack`` falls and stays
+low until the next access completes.
 
 5.2 Resets
 ----------
@@ -586,6 +602,7 @@ Events to first register         590 ps        35 ps          551 ps
 work_ready to first register     530 ps        35 ps          611 ps
 Last register to work outputs    530 ps        35 ps          611 ps
 Register port, both ways         5,000 ps      35 ps          4,965 ps
+Scan ports in shift, both ways   5,000 ps      35 ps          4,965 ps
 ===============================  ============  =============  ==========
 
 12 Verification
