@@ -146,7 +146,7 @@ clean-sched:
 SIGNOFF       = signoff run signoff/sched.toml -j $(THREADS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: bench function formal formal-selftest model early ci ci-function ci-flow
+.PHONY: bench function formal formal-selftest formal-issued formal-issued-selftest model early ci ci-function ci-flow
 
 # Testbench, coverage and mutants on the RTL
 bench:
@@ -176,6 +176,35 @@ formal-selftest:
 	  tail -n 5 build/formal/bad/sby.log; echo "formal: the bad case did not run"; exit 1; \
 	fi
 
+# ISSUED step proof. The copy of sched_regs leaves out its concurrent
+# assertion on write_ctx, which yosys-slang does not read.
+ISSUED_FORMAL = build/formal/issued
+
+define issued_formal_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp rtl/sched_pkg.sv rtl/sched_sync.sv formal/sched_issued.sby formal/sched_issued_props.sv $(1)/
+	@grep -q 'write_ctx_valid: assert property' rtl/sched_regs.sv \
+	  || { echo "formal-issued: the assertion to leave out was not found"; exit 1; }
+	@sed '/write_ctx_valid: assert property/,/;$$/d' rtl/sched_regs.sv > $(1)/sched_regs.sv
+endef
+
+formal-issued:
+	$(call issued_formal_copy,$(ISSUED_FORMAL))
+	@cd $(ISSUED_FORMAL) && sby -f sched_issued.sby > sby.log 2>&1; \
+	  status=$$?; grep -E 'DONE \(' sby.log; exit $$status
+
+# The proof must fail on an ISSUED that saturates instead of wrapping.
+formal-issued-selftest:
+	$(call issued_formal_copy,$(ISSUED_FORMAL)_bad)
+	@patch -s -d $(ISSUED_FORMAL)_bad -p2 < tests/cases/issued_saturates.patch
+	@if (cd $(ISSUED_FORMAL)_bad && sby -f sched_issued.sby prove > sby.log 2>&1); then \
+	  echo "formal-issued: the proof passed a saturating count"; exit 1; \
+	elif grep -q "DONE (FAIL" $(ISSUED_FORMAL)_bad/sby.log; then \
+	  echo "formal-issued: the proof failed the saturating count as it must"; \
+	else \
+	  tail -n 5 $(ISSUED_FORMAL)_bad/sby.log; echo "formal-issued: the bad case did not run"; exit 1; \
+	fi
+
 # Murphi models of the credit and rendezvous protocol, outside CI (rumur)
 model:
 	bash model/protocol/run.sh
@@ -191,9 +220,9 @@ early: place
 # its count by module here, which only feeds a report.
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	@echo "ci: function, formal, ECO 1 bench and proof, placement and floorplan checks passed"
+	@echo "ci: function, proofs, placement and floorplan checks passed"
 
-ci-function: function formal formal-selftest eco1-bench eco1-formal eco1-formal-selftest eco2-lock
+ci-function: function formal formal-selftest formal-issued formal-issued-selftest
 
 ci-flow:
 	SYNTH_BY_MODULE=0 $(MAKE) --no-print-directory place-global-selftest
@@ -489,9 +518,14 @@ signoff: final
 # ECO 1: issued-request counter and hold margin on release 1.0
 # ------------------------------------------------------------------------------
 
-# Release 1.0's RTL, constraints and stages stay as they are. The ECO takes a
-# patched copy of the sources under build/eco1/src and works on 1.0's final
-# database. Its design file names the copy from the project root, for signoff.
+# The ECO 1 and ECO 2 targets work on release 1.0's RTL, constraints and
+# stages, which the tree held up to commit 238304e, and run at that commit.
+# From then on the tree's RTL carries ISSUED and the repairs of release 2.0,
+# so eco1-src no longer applies, and these targets are outside CI.
+#
+# The ECO takes a patched copy of the sources under build/eco1/src and works
+# on 1.0's final database. Its design file names the copy from the project
+# root, for signoff.
 ECO1_BUILD   = build/eco1
 ECO1_SRC     = $(ECO1_BUILD)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))

@@ -27,9 +27,9 @@ if {$::clock_tree_built} {
 # Mode
 # ==============================================================================
 
-# Every scan flop shifts with every clock gate open, and test_mode takes each
-# reset straight from its port.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode takes each reset straight from its port. scan_en is left free,
+# because the tester moves it between shift and capture, and is timed as an
+# input below.
 set_case_analysis 1 [get_ports test_mode]
 
 # ==============================================================================
@@ -81,6 +81,18 @@ set_input_delay  {*}$register_clock -max 5000 $register_inputs
 set_input_delay  {*}$register_clock -min 0    $register_inputs
 set_output_delay {*}$register_clock -max 5000 $register_outputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
+
+# ==============================================================================
+# Scan enable
+# ==============================================================================
+
+# The tester drives scan_en with the shift clock, and it reaches the flops
+# and clock gates of both clocks. Each clock takes it with the budget of half
+# the shift period and a minimum of 0.
+set_input_delay {*}$core_clock     -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_clock     -min 0    [get_ports scan_en]
+set_input_delay {*}$register_clock -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_clock -min 0    -add_delay [get_ports scan_en]
 
 # ==============================================================================
 # Resets

@@ -92,6 +92,32 @@ proc sched_read_sdc {file} {
   }
 }
 
+# Hold from scan_en as shift mode times it, repaired in the func session. The
+# stages repair with the func constraints, where case analysis holds scan_en
+# at 0 and hides its paths. Its case is lifted and its shift budget's minimum
+# set for this repair alone, which keeps func setup guarded while the scan
+# flops and clock gates get their hold from scan_en. Hold does not depend on
+# the period, so the slacks are those of shift mode.
+proc sched_scan_enable_hold {margin} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $port
+  set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 -add_delay $port
+  foreach corner {ss ff} {
+    set paths [find_timing_paths -from $port -path_delay min -corner $corner]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts "scan_en hold at $corner before repair: $slack"
+    if {$slack eq "none"} { error "no hold path from scan_en at $corner" }
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  foreach corner {ss ff} {
+    set paths [find_timing_paths -from $port -path_delay min -corner $corner]
+    puts "scan_en hold at $corner after repair: [get_property [lindex $paths 0] slack]"
+  }
+  unset_input_delay $port
+  set_case_analysis 0 $port
+}
+
 # ------------------------------------------------------------------------------
 # Databases
 # ------------------------------------------------------------------------------

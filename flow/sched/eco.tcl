@@ -80,13 +80,12 @@ source [file join [file dirname [info script]] clock_cells.tcl]
 puts "clock cells beside an M5 strap: [dict size [sched_clock_cells_at_straps]]"
 
 # Small margins: the parasitics here are the extracted ones, and only the
-# rerouted nets change after the repair. The run R5 sign-off read hold at FF
-# 4.8 ps short on paths that the global routes had left 5 ps over, so hold
-# keeps the same 5 ps here.
+# rerouted nets change after the repair. Hold takes 10 ps: with 5 ps here,
+# run R8's final layout kept 1.7 ps at FF, and at least 6 ps is wanted.
 set eco_slew_margin  5
 set eco_cap_margin   5
 set eco_setup_margin 10
-set eco_hold_margin  5
+set eco_hold_margin  10
 # Nets held constant by case analysis (test_mode and scan_en and the logic
 # behind them) carry no slew in the repair's view, yet the sign-off limits
 # apply to them: in run R5 one inverter behind test_mode drove a 160 um net
@@ -98,6 +97,7 @@ sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+sched_scan_enable_hold $eco_hold_margin
 
 # Setup repair may take a port buffer out as a move, and a port whose net
 # joined one gate to the port never had one.

@@ -17,10 +17,11 @@ sched_read_sdc $::env(FUNC_SDC)
 # Scan enable tree
 # ==============================================================================
 
-# scan_en reaches every scan flop. Case analysis holds it in both modes, so
+# scan_en reaches every scan flop. Case analysis holds it in func mode, so
 # repair leaves it alone, and it is buffered here by location: one buffer for
 # each bin of flops, then for each group of those buffers, up to one buffer
 # that the port drives. The router had warned that the single net slowed it.
+# Its hold in shift mode is repaired after the func hold below.
 set scan_enable_levels {
   {10.8  10.8  32 BUFx4_ASAP7_75t_L}
   {54.0  54.0  24 BUFx8_ASAP7_75t_L}
@@ -122,6 +123,8 @@ puts "slack after setup repair: $after_setup"
 # the change from estimated to extracted wires.
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -verbose
+estimate_parasitics -placement
+sched_scan_enable_hold $hold_margin
 estimate_parasitics -placement
 
 detailed_placement

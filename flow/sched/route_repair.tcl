@@ -71,6 +71,7 @@ set after_setup [slack_figures]
 
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
+sched_scan_enable_hold $hold_margin
 reroute
 set after_hold [slack_figures]
 
