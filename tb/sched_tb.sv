@@ -215,6 +215,7 @@ module sched_tb;
   logic [79:0] last_request     = '0;
   longint      last_send_cycle  = 0;
   longint      last_send_context_cycle[NUM_CONTEXTS];
+  longint      last_return_context_cycle[NUM_CONTEXTS];
   int          idle_ready_cycles = 0;
   bit          record_on        = 1'b0;
   logic [79:0] record_data[$];
@@ -243,6 +244,8 @@ module sched_tb;
       sends_context[c] = 0;
     foreach (last_send_context_cycle[c])
       last_send_context_cycle[c] = 0;
+    foreach (last_return_context_cycle[c])
+      last_return_context_cycle[c] = 0;
     foreach (sends_class[k])
       sends_class[k] = 0;
   end
@@ -482,8 +485,11 @@ module sched_tb;
 
       // Events are taken from edge 3 after reset
       if (rst_n === 1'b1 && core_edge >= 3) begin
-        if (credit_valid === 1'b1)
+        if (credit_valid === 1'b1) begin
           model.credit_return(int'(credit_ctx), int'(credit_count), cycle);
+          if (int'(credit_ctx) < NUM_CONTEXTS)
+            last_return_context_cycle[credit_ctx] = cycle;
+        end
         if (rdv_valid === 1'b1) begin
           message = model.rendezvous_event(int'(rdv_ctx), rdv_kind, cycle);
           if (message != "")
@@ -1629,6 +1635,8 @@ module sched_tb;
     set_limit(14, 1);
     post(14, 64);
     wait_sends(14, 1, 100, "B2 first");
+
+    // Latency counts from the edge that samples the return
     for (int i = 0; i < 8; i++) begin
       longint returned_cycle;
       longint target = sends_context[14] + 1;
@@ -1636,14 +1644,20 @@ module sched_tb;
       step(30 + i);
       credit(14, 1, 0);
       step();
-      returned_cycle = cycle + 1;
+      returned_cycle = last_return_context_cycle[14];
+      if (returned_cycle != cycle)
+        fail($sformatf("B2: return to context 14 sampled at cycle %0d, expected %0d", returned_cycle, cycle));
       while (sends_context[14] < target && cycle < returned_cycle + 40)
         step();
-      if (int'(last_send_context_cycle[14] - returned_cycle) > latency_worst)
+      if (sends_context[14] < target) begin
+        latency_worst = 40;
+        fail($sformatf("B2: no request of context 14 within 40 cycles of the return at cycle %0d", returned_cycle));
+      end else if (int'(last_send_context_cycle[14] - returned_cycle) > latency_worst) begin
         latency_worst = int'(last_send_context_cycle[14] - returned_cycle);
+      end
     end
     case_end("B2", latency_worst <= 9,
-             $sformatf("back-to-back returns to contexts 12 and 13 while granted, request %0d cycles after a return",
+             $sformatf("back-to-back returns to contexts 12 and 13 while granted, request %0d cycles after the edge that samples a return (at most 9)",
                        latency_worst));
 
     // A return that the limit cuts
