@@ -1294,11 +1294,92 @@ module sched_tb;
                $sformatf("weight 0 alone %0d:%0d, %0d idle; with class 0 %0d:%0d:%0d, %0d idle",
                          alone_40, alone_41, idle_alone, counts[40], counts[41], counts[50], idle));
     end
+
+    // Reload grants in turn over the classes
+    // Between two reloads at most the sum S of the weights is granted from
+    // budget, so N grants hold at least N / (S + 1) reloads. Reloads take the
+    // four classes in turn, so each must get a quarter of them, less one for
+    // the ends of the window.
+    case_begin();
+    begin
+      logic [31:0] weight_sets[2] = '{32'h0000_0001, 32'h0100_0500};
+      bit          share_ok = 1'b1;
+      int          unready = 0;
+      string       outcomes = "";
+
+      reg_write(ADDR_CLASS_ENABLE, 0);
+      contexts.delete();
+      for (int i = 0; i < 16; i++) begin
+        contexts.push_back(i * GROUP_SIZE + i % BANKS);
+        set_limit(i * GROUP_SIZE + i % BANKS, 255);
+        set_class(i * GROUP_SIZE + i % BANKS, i % CLASSES);
+      end
+      reg_write(ADDR_CLASS_WEIGHT, weight_sets[0]);
+      saturate(contexts, SLOTS);
+      reg_write(ADDR_CLASS_ENABLE, 32'hF);
+
+      foreach (weight_sets[w]) begin
+        longint start[4];
+        longint total = 0;
+        longint least;
+        int     weight_sum = 0;
+
+        if (w != 0)
+          reg_write(ADDR_CLASS_WEIGHT, weight_sets[w]);
+        step(50);
+        for (int k = 0; k < CLASSES; k++)
+          weight_sum += int'(weight_sets[w][8 * k +: 8]);
+        start = sends_class;
+        idle  = 0;
+        repeat (2000) begin
+          bit held[CLASSES] = '{default: 1'b0};
+          step();
+          if (!send_now)
+            idle++;
+          foreach (contexts[i])
+            if (model.ready_depth(contexts[i], cycle, 4) >= 2)
+              held[i % CLASSES] = 1'b1;
+          foreach (held[k])
+            if (!held[k])
+              unready++;
+        end
+        foreach (class_counts[k]) begin
+          class_counts[k] = sends_class[k] - start[k];
+          total += class_counts[k];
+        end
+        least = total / ((weight_sum + 1) * CLASSES) - 1;
+        for (int k = 0; k < CLASSES; k++)
+          if (class_counts[k] < least)
+            share_ok = 1'b0;
+        if (idle != 0)
+          share_ok = 1'b0;
+        if (outcomes != "")
+          outcomes = {outcomes, "; "};
+        outcomes = {outcomes, $sformatf("weights %0d,%0d,%0d,%0d: %0d:%0d:%0d:%0d, at least %0d each, %0d idle",
+                                        weight_sets[w][7:0], weight_sets[w][15:8], weight_sets[w][23:16],
+                                        weight_sets[w][31:24], class_counts[0], class_counts[1], class_counts[2],
+                                        class_counts[3], least, idle)};
+      end
+      feed_on = 1'b0;
+      drain(3000, "reload turns");
+      case_end("reload_turns", share_ok && unready == 0,
+               $sformatf("16 contexts, 4 in each class, 2000 cycles: %s; %0d cycles with a class not ready", outcomes,
+                         unready));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // Run: backpressure
   // ---------------------------------------------------------------------------
+
+  // 1 when fewer than two of the contexts hold two grantable descriptors
+  function automatic int streaming_short(int contexts[$]);
+    int streaming = 0;
+    foreach (contexts[i])
+      if (model.ready_depth(contexts[i], cycle, 4) >= 2)
+        streaming++;
+    return streaming < 2;
+  endfunction
 
   task automatic run_backpressure();
     int contexts[$];
@@ -1344,6 +1425,56 @@ module sched_tb;
       issued_read(value, ack_cycle);
       case_end("I1", value == sends_total,
                $sformatf("ISSUED reads %0d after back-pressure, %0d requests sent", value, sends_total));
+    end
+
+    // Stalls of work_ready with six contexts streaming
+    case_begin();
+    begin
+      int    stalls[$] = '{1, 2, 3, 5, 8, 20, 100};
+      int    idle_total = 0;
+      int    unready = 0;
+      string outcomes = "";
+
+      contexts.delete();
+      for (int i = 0; i < 6; i++) begin
+        contexts.push_back(i * 21 + 5);
+        set_limit(i * 21 + 5, 255);
+      end
+      feed_large_percent = 0;
+      feed_small_length  = 64;
+      reg_write(ADDR_CLASS_ENABLE, 0);
+      saturate(contexts, SLOTS);
+      reg_write(ADDR_CLASS_ENABLE, 32'hF);
+      step(40);
+      foreach (stalls[i]) begin
+        int idle_before = 0;
+        int idle_after = 0;
+
+        repeat (30) begin
+          step();
+          if (!send_now)
+            idle_before++;
+          unready += streaming_short(contexts);
+        end
+        ready_mode = 3;
+        step(stalls[i]);
+        ready_mode = 0;
+        repeat (40) begin
+          step();
+          if (!send_now)
+            idle_after++;
+          unready += streaming_short(contexts);
+        end
+        if (idle_before + idle_after != 0)
+          fail($sformatf("stall of %0d cycles: %0d cycles without a request before it and %0d after it, work_ready 1",
+                         stalls[i], idle_before, idle_after));
+        idle_total += idle_before + idle_after;
+        outcomes = {outcomes, outcomes == "" ? "" : ",", $sformatf("%0d", idle_before + idle_after)};
+      end
+      settle(2000, "stalls");
+      case_end("stall_end", idle_total == 0 && unready == 0,
+               $sformatf("six contexts streaming, work_ready 0 for 1, 2, 3, 5, 8, 20 and 100 cycles: cycles without a request around each stall %s, %0d cycles with fewer than two rings of 2",
+                         outcomes, unready));
     end
   endtask
 
@@ -1671,6 +1802,93 @@ module sched_tb;
     step(10);
     check_counters();
     case_end("B2", 1'b1, "a return above the limit is cut and counted");
+
+    // Limit writes to streaming contexts
+    case_begin();
+    begin
+      int    values[$] = '{200, 150, 255, 200, 150, 255};
+      int    worst_alone = 0;
+      int    idle_pair = 0;
+      int    unready = 0;
+      string alone = "";
+      string pair = "";
+
+      set_limit(20, 200);
+      set_limit(45, 200);
+      feed_level  = SLOTS;
+      auto_credit = 1'b1;
+      unit_credit = 1'b1;
+      ready_mode  = 0;
+
+      // The host posts one descriptor per cycle, as many as leave, so the
+      // rings are filled while every class is disabled and keep their depth.
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write(ADDR_CLASS_ENABLE, 0);
+        feed_contexts = '{20};
+        if (pass != 0)
+          feed_contexts.push_back(45);
+        feed_on = 1'b1;
+        step(2 * SLOTS + 20);
+        reg_write(ADDR_CLASS_ENABLE, 32'hF);
+        step(80);
+        foreach (values[i]) begin
+          int run_idle = 0;
+          int worst = 0;
+          int idle = 0;
+
+          // From cfg_req to 40 cycles after the handshake. The streaming
+          // contexts must keep two descriptors each over the window, or it
+          // proves nothing.
+          fork
+            set_limit(20, values[i]);
+            begin
+              int after = 0;
+              @(posedge cfg_req);
+              while (after < 40) begin
+                step();
+                if (cfg_req !== 1'b1 && cfg_ack !== 1'b1)
+                  after++;
+                if (model.occupancy(20) < 2 || (pass != 0 && model.occupancy(45) < 2))
+                  unready++;
+                if (!send_now) begin
+                  idle++;
+                  run_idle++;
+                  if (run_idle > worst)
+                    worst = run_idle;
+                end else begin
+                  run_idle = 0;
+                end
+              end
+            end
+          join
+
+          if (pass == 0) begin
+            if (worst > worst_alone)
+              worst_alone = worst;
+            if (worst >= 2)
+              fail($sformatf("limit write of %0d to context 20 streaming alone: %0d cycles in a row without a request",
+                             values[i], worst));
+            alone = {alone, alone == "" ? "" : ",", $sformatf("%0d", worst)};
+          end else begin
+            idle_pair += idle;
+            if (idle != 0)
+              fail($sformatf("limit write of %0d to context 20 beside context 45: %0d cycles without a request",
+                             values[i], idle));
+            pair = {pair, pair == "" ? "" : ",", $sformatf("%0d", idle)};
+          end
+        end
+      end
+      feed_on = 1'b0;
+      drain(1000, "limit writes");
+      unit_credit = 1'b0;
+      step(40);
+      auto_credit = 1'b0;
+      check_state(20);
+      check_state(45);
+      case_end("limit_write", worst_alone < 2 && idle_pair == 0 && unready == 0,
+               $sformatf("limits 200, 150, 255 written twice to a streaming context: longest run without a request %s alone, cycles without one %s beside a second context, %0d cycles with a ring below 2",
+                         alone, pair, unready));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2113,6 +2331,92 @@ module sched_tb;
                        outcomes, late, offsets.size()));
   endtask
 
+  // A write of CTX_LIMIT with rst_n falling fall_ns after cfg_req rises.
+  // The host lowers cfg_req host_delay cycles after it sees cfg_ack and
+  // starts a read of INFO in the cycle after it sees cfg_ack at 0.
+  task automatic ack_across_reset(real fall_ns, int host_delay, output string problem);
+    logic [15:0] address = context_address(104, 0);
+    logic [31:0] value   = 32'h28;
+    logic [31:0] info    = {8'(BANKS), 8'(SLOTS), 16'(NUM_CONTEXTS)};
+    logic [31:0] info_read;
+    logic [31:0] limit_read;
+    int          acks_before;
+    int          write_acks = 0;
+    int          read_acks = 0;
+    int          late_acks;
+    realtime     ack_time = -1.0;
+    int          waited;
+
+    problem = "";
+    @(negedge clk_cfg);
+    cfg_busy    = 1'b1;
+    cfg_we      = 1'b1;
+    cfg_addr    = address;
+    cfg_wdata   = value;
+    cfg_req     = 1'b1;
+    access_open = 1'b1;
+    acks_before = acks_seen;
+    fork
+      begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        model.reset(cycle);
+        clear_receiver();
+        repeat (32) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+        end while (cfg_ack !== 1'b1 && waited < 400);
+        if (cfg_ack === 1'b1)
+          ack_time = $realtime;
+        repeat (host_delay) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        cfg_req   = 1'b0;
+        cfg_we    = 1'($urandom);
+        cfg_addr  = 16'($urandom);
+        cfg_wdata = $urandom;
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+        end while (cfg_ack !== 1'b0 && waited < 400);
+        access_open = 1'b0;
+        cfg_busy    = 1'b0;
+        write_acks  = acks_seen - acks_before;
+
+        acks_before = acks_seen;
+        reg_read(ADDR_INFO, info_read);
+        read_acks = acks_seen - acks_before;
+      end
+    join
+
+    acks_before = acks_seen;
+    repeat (6) @(posedge clk_cfg);
+    late_acks = acks_seen - acks_before;
+    step(4);
+    reg_read(address, limit_read);
+
+    if (write_acks != 1)
+      problem = $sformatf("%0d acknowledges of the write", write_acks);
+    else if (read_acks != 1 || late_acks != 0 || info_read !== info)
+      problem = $sformatf("%0d acknowledges of the INFO read, reading %h, and %0d after it", read_acks, info_read,
+                          late_acks);
+    else if (ack_time <= core_low_time + 4.0 * cfg_period_ns && limit_read !== 0)
+      problem = $sformatf("limit %h after a write acknowledged %0.1f ns after rst_n fell", limit_read,
+                          ack_time - core_low_time);
+    else if (ack_time > core_low_time + 4.0 * cfg_period_ns && (ack_time < core_high_time || limit_read !== value))
+      problem = $sformatf("limit %h after a write acknowledged %0.1f ns after rst_n fell", limit_read,
+                          ack_time - core_low_time);
+    if (limit_read === value) begin
+      model.write_begin(address, value, cycle);
+      model.write_end(address, value, cycle, cycle);
+    end
+  endtask
+
   task automatic run_resets();
     int          contexts[$];
     int          wrong;
@@ -2486,6 +2790,26 @@ module sched_tb;
     // ISSUED against a reset within the access
     issued_withdrawn_clear(99);
     issued_read_in_reset(99);
+
+    // rst_n while a write is acknowledged, host slow to lower cfg_req
+    case_begin();
+    wrong  = 0;
+    points = 0;
+    for (int i = 0; i < 8; i++)
+      for (int host_delay = 0; host_delay <= 3; host_delay++) begin
+        real   fall_ns = 27.5 + 1.5 * i;
+        string problem;
+        ack_across_reset(fall_ns, host_delay, problem);
+        points++;
+        if (problem != "") begin
+          wrong++;
+          fail($sformatf("rst_n %0.1f ns after cfg_req, cfg_req lowered %0d cycles after cfg_ack: %s", fall_ns,
+                         host_delay, problem));
+        end
+      end
+    case_end("single_ack", wrong == 0,
+             $sformatf("rst_n 27.5 to 38 ns into a write of CTX_LIMIT, cfg_req lowered 0 to 3 cycles after cfg_ack, then a read of INFO: %0d of %0d points wrong",
+                       wrong, points));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3033,7 +3357,7 @@ module sched_tb;
 
     case (test_name)
       "workload":     watchdog_cycles = 44_000;
-      "weights":      watchdog_cycles = 18_000;
+      "weights":      watchdog_cycles = 32_000;
       "backpressure": watchdog_cycles = 28_000;
       "bank_pair":    watchdog_cycles = 22_000;
       "full_ring":    watchdog_cycles = 42_000;
