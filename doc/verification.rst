@@ -31,70 +31,77 @@ Every run ends with one line ``BENCH PASS`` or ``BENCH FAIL``. Each failure
 prints a ``FAIL`` line with its cycle, and the failures are raised as one
 ``$error`` when the run ends. A watchdog ends each run with a failure at
 about twice the cycle count of a passing run, so that a hung run costs
-little time in gate-level and mutant runs. Runs that cover a review finding print ``CASE <ID> pass|fail
-<detail>``.
+little time in gate-level and mutant runs. Each case prints ``CASE <ID>
+pass|fail <detail>``. Its ID is the review finding that it covers, or a name
+of its own for the rule cases of section 9.
 
 2 Runs
 ======
 
 The runs are selected by plusarg, as listed below. The cycle counts are
-those of the runs of section 6.
+those of the bench check of section 9.3.
 
-=======================  =======  ==========  ==========================================================
-Plusargs                 Cycles   Findings    Content
-=======================  =======  ==========  ==========================================================
-+test=workload           17,688   O5          48 contexts in all 16 groups and 4 classes, 4% large
-                                              descriptors with handshakes, credit returned as spent.
-                                              A 6,000-cycle window gives ``FIGURE sends_per_kcycle``,
-                                              then one context alone gives ``FIGURE
-                                              single_sends_per_kcycle`` over 2,000 cycles. This is
-                                              also the power workload.
-+test=weights            8,789    O1, L3      Weights 1 and 3 on contexts 0 and 1 (400 cycles), 24
-                                              contexts with weights 1 to 4 (2,000 cycles), weights
-                                              {1, 0, 1, 0} with two contexts of class 1 alone and then
-                                              with one of class 0.
-+test=backpressure       13,598   O2          16 contexts with ``work_ready`` high, then 50% and 10%
-                                              random, then stalls of 20 to 200 cycles.
-+test=bank_pair          10,512   O3, S1      Contexts 0 and 8 posted alternately for 10,000 cycles,
-                                              then a large descriptor for context 16 of the same bank.
-+test=full_ring          20,682   O4, R4      Every context filled to 15 and then 16 descriptors
-                                              with the reset limit of 0, read back settled at each
-                                              occupancy and emptied by ``rst_n``. Then context 5
-                                              filled without credit, and descriptors for 5, 20 and
-                                              33.
-+test=credit             17,221   L5, S3,     Lowered limit with credits held, limit 8 to 0 to 8, a
-                                  S4, B2      return of 4 against a limit write at 31 offsets from -6
-                                              to 24 cycles, returns back to back, return latency and a
-                                              return cut by the limit.
-+test=rendezvous         2,323    S1          Each state and event of section 3.2, unexpected events,
-                                              events with no credit to send, and a credit return with
-                                              a rendezvous event to one context in one cycle.
-+test=invalid            106,158              Descriptors and events to contexts 128 to 255, unmapped
-                                              and read-only addresses, unlisted bits, counters run to
-                                              0xFFFF and cleared.
-+test=resets             125,826  L1, L2,     Context 9 across ``rst_n``, context 11 full with two more
-                                  L4, S2      descriptors held in the intake across ``rst_n``, every
-                                              register read back after ``rst_n`` with all contexts
-                                              configured and busy, each reset and both at minimum
-                                              length in random traffic (two rounds), ``rst_n`` at 5
-                                              offsets in a cycle, events at edges 1 to 4, ``rst_n`` in
-                                              test mode, ``rst_n`` at 40 and ``rst_cfg_n`` at 48 points
-                                              of a register write after odd and even access counts.
-+test=random +seed=1     36,336               Random traffic on every port, random register accesses
-+test=random +seed=2     37,731               and random ``work_ready`` in six phases of 32 contexts
-                                              each, drawn from a shuffled list so that every context
-                                              is used. Then all credit is returned, every ring drained
-                                              and ``CTX_STATE`` of the last two phases' contexts
-                                              compared.
-+test=sweep              160,082  L2, O1,     Every register read back after the power-up reset. Each
-                                  O5, S1      context alone (16 descriptors held by a limit of 0, then
-                                              class and limit written and read back, requests timed).
-                                              Round-robin order in 16 windows and two contexts of one
-                                              group ready alone, every group in every class. Each
-                                              context waiting for DONE beside two streaming
-                                              neighbours. Rendezvous on every context at once (see
-                                              below). Every context read back in CTS_RECEIVED.
-=======================  =======  ==========  ==========================================================
+=======================  =======  ==============  ==========================================================
+Plusargs                 Cycles   Cases           Content
+=======================  =======  ==============  ==========================================================
++test=workload           20,084   O5              48 contexts in all 16 groups and 4 classes, 4% large
+                                                  descriptors with handshakes, credit returned as spent.
+                                                  A 6,000-cycle window gives ``FIGURE sends_per_kcycle``,
+                                                  then one context alone gives ``FIGURE
+                                                  single_sends_per_kcycle`` over 2,000 cycles. This is
+                                                  also the power workload.
++test=weights            16,175   O1, L3,         Weights 1 and 3 on contexts 0 and 1 (400 cycles), 24
+                                  reload_turns    contexts with weights 1 to 4 (2,000 cycles), weights
+                                                  {1, 0, 1, 0} with two contexts of class 1 alone and then
+                                                  with one of class 0. Then 16 contexts, four in each
+                                                  class, with weights {1, 0, 0, 0} and {0, 5, 0, 1}
+                                                  (2,000 cycles each).
++test=backpressure       15,278   O2,             16 contexts with ``work_ready`` high, then 50% and 10%
+                                  stall_end       random, then stalls of 20 to 200 cycles. Then six
+                                                  contexts streaming through stalls of 1 to 100 cycles.
++test=bank_pair          10,512   O3, S1          Contexts 0 and 8 posted alternately for 10,000 cycles,
+                                                  then a large descriptor for context 16 of the same bank.
++test=full_ring          20,682   O4, R4          Every context filled to 15 and then 16 descriptors
+                                                  with the reset limit of 0, read back settled at each
+                                                  occupancy and emptied by ``rst_n``. Then context 5
+                                                  filled without credit, and descriptors for 5, 20 and
+                                                  33.
++test=credit             19,636   L5, S3,         Lowered limit with credits held, limit 8 to 0 to 8, a
+                                  S4, B2,         return of 4 against a limit write at 31 offsets from -6
+                                  limit_write     to 24 cycles, returns back to back, return latency and a
+                                                  return cut by the limit. Then limit writes to a context
+                                                  streaming alone and beside a second one.
++test=rendezvous         2,552    S1              Each state and event of section 3.2, unexpected events,
+                                                  events with no credit to send, and a credit return with
+                                                  a rendezvous event to one context in one cycle.
++test=invalid            106,541                  Descriptors and events to contexts 128 to 255, unmapped
+                                                  and read-only addresses, unlisted bits, counters run to
+                                                  0xFFFF and cleared.
++test=resets             138,505  L1, L2,         Context 9 across ``rst_n``, context 11 full with two more
+                                  L4, S2,         descriptors held in the intake across ``rst_n``, every
+                                  single_ack      register read back after ``rst_n`` with all contexts
+                                                  configured and busy, each reset and both at minimum
+                                                  length in random traffic (two rounds), ``rst_n`` at 5
+                                                  offsets in a cycle, events at edges 1 to 4, ``rst_n`` in
+                                                  test mode, ``rst_n`` at 40 and ``rst_cfg_n`` at 48 points
+                                                  of a register write after odd and even access counts.
+                                                  Last, ``rst_n`` at 32 points of a register write around
+                                                  its acknowledge.
++test=random +seed=1     39,270                   Random traffic on every port, random register accesses
++test=random +seed=2     37,051                   and random ``work_ready`` in six phases of 32 contexts
+                                                  each, drawn from a shuffled list so that every context
+                                                  is used. Then all credit is returned, every ring drained
+                                                  and ``CTX_STATE`` of the last two phases' contexts
+                                                  compared.
++test=sweep              160,252  L2, O1,         Every register read back after the power-up reset. Each
+                                  O5, S1          context alone (16 descriptors held by a limit of 0, then
+                                                  class and limit written and read back, requests timed).
+                                                  Round-robin order in 16 windows and two contexts of one
+                                                  group ready alone, every group in every class. Each
+                                                  context waiting for DONE beside two streaming
+                                                  neighbours. Rendezvous on every context at once (see
+                                                  below). Every context read back in CTS_RECEIVED.
+=======================  =======  ==============  ==========================================================
 
 The sweep run reaches every context, because the mutant check draws its
 changes per instance. For the same reason the occupancy step of the
@@ -274,8 +281,9 @@ Reset of a register write       A write acknowledged before ``rst_n`` falls, or 
 The items below are not checked by this bench.
 
 * Cycle timing beyond the stated numbers. The bench measures the 6-cycle
-  credit path only as the request at most 9 cycles after a return (worst
-  seen is given in section 6), and it does not observe the grant cycle.
+  credit path only as the request at most 9 cycles after the edge that
+  samples the return (worst seen is given in section 6), and it does not
+  observe the grant cycle.
 * Round-robin order outside the sweep windows. Elsewhere the ready set
   changes in ways that the ports do not show, so the bench checks only that
   a context waits no more than ``NUM_CONTEXTS`` grants of its class. The
@@ -317,7 +325,8 @@ backpressure            1.0 s       pass
 bank_pair               0.9 s       pass    1000 sends per 1000 cycles
 full_ring               1.5 s       pass    256 settled reads of ``CTX_STATE`` at occupancy
                                             15 and 16
-credit                  1.3 s       pass    request 7 cycles after a return
+credit                  1.3 s       pass    request 8 cycles after the edge that samples
+                                            a return (bound 9)
 rendezvous              0.2 s       pass
 invalid                 9.9 s       pass
 resets                  8.6 s       pass
@@ -832,3 +841,145 @@ The items below are not checked by the ECO 1 bench.
   ``rst_cfg_n`` 6 ns after ``cfg_req`` rises, so its 24 offsets give 23
   points. Case I6 uses offset 1 and not offset 2.
 * Gate-level runs of the patched bench.
+
+9 Rule cases
+============
+
+Four cases check rules of "Send scheduler: ports and registers" that no
+review finding names. They sit in four of the twelve runs, because the
+sign-off command accepts no more runs, and print ``CASE <name> pass|fail
+<detail>`` with the names below.
+
+9.1 Cases
+---------
+
+The table below gives the content of each case and the rule that it
+applies, by section of "Send scheduler: ports and registers".
+
+============  ============  ================================================================
+Case          Run           Content
+============  ============  ================================================================
+reload_turns  weights       Contexts 8\ *i* + (*i* mod 8) of class *i* mod 4 for *i* = 0
+                            to 15 (one in each group, two in each bank), limit 255.
+                            Their rings are filled with every class disabled and kept
+                            full by the host, and credit is returned as spent. Grants
+                            of each class are counted over 2,000 cycles with weights
+                            {1, 0, 0, 0} and then {0, 5, 0, 1}. Each class must take at
+                            least N / (4 (S + 1)) less 1 of the N grants, S being the
+                            sum of the weights, with no idle cycle, and each class must
+                            hold a context with two grantable descriptors in every
+                            cycle (section 4).
+limit_write   credit        Context 20 (limit 200) streams alone, one credit returned in
+                            each cycle, with its ring filled while every class is
+                            disabled and then topped up by the host. Its limit is
+                            written with 200, 150 and 255, twice. From the rise of
+                            ``cfg_req`` to 40 cycles after the handshake, no two cycles
+                            in a row may lack a request. The six writes are repeated with
+                            context 45 of another group streaming as well, and then every
+                            cycle of the window must carry a request. Both rings must hold
+                            two descriptors throughout (section 4).
+stall_end     backpressure  Contexts 5, 26, 47, 68, 89 and 110 (six groups and banks),
+                            limit 255, rings filled with every class disabled and kept
+                            full. ``work_ready`` is held at 0 for 1, 2, 3, 5, 8, 20 and 100
+                            cycles in turn. A request must be transferred at every edge
+                            with ``work_ready`` at 1 in the 30 cycles before each stall
+                            and the 40 after it, while at least two rings hold two
+                            grantable descriptors (section 4).
+single_ack    resets        A write of 0x28 to ``CTX_LIMIT`` of context 104, with
+                            ``rst_n`` falling 27.5 to 38 ns after ``cfg_req`` rises in
+                            steps of 1.5 ns and held for 32 cycles, and ``cfg_req``
+                            lowered 0 to 3 ``clk_cfg`` cycles after ``cfg_ack`` is seen
+                            (32 points). A read of ``INFO`` starts in the cycle after
+                            ``cfg_ack`` is seen at 0. Write and read must each be
+                            acknowledged once, with no acknowledge in the 6 ``clk_cfg``
+                            cycles after the read, and ``INFO`` must read 0x08100080.
+                            The limit must then read 0 after a write acknowledged
+                            within 4 ``clk_cfg`` cycles of the fall and 0x28 after one
+                            acknowledged after the release (sections 5.1 and 6.1).
+============  ============  ================================================================
+
+The bound of case reload_turns follows from the reload rule. A reload loads
+every budget with its weight, so at most S grants are charged to budgets
+before the next reload, and N grants hold at least N / (S + 1) reload
+grants. Reload grants take the classes that hold a ready context in turn,
+so each of the four classes takes at least a quarter of them, less one for
+the ends of the window.
+
+In case limit_write a context streaming alone keeps only about six
+descriptors in its ring, because its bank is read in every cycle and new
+descriptors reach it through the write buffer. The model's ready depth
+counts a descriptor only 12 cycles after it was accepted, so the case
+takes the model's occupancy as the test of a kept ring.
+
+Case B2 of the credit run counts the latency of a return from the edge that
+samples it (cycle *t*) to the edge that transfers the request, which must
+be *t* + 9 at the latest (section 3.3).
+
+9.2 Bad copies
+--------------
+
+Each rule case and case B2 fail on a copy of the RTL with one deliberate
+fault, from a patch in tests/cases. The script tests/bench_selftest.sh
+copies rtl/, tb/, model/, signoff/ and design.json for each patch to
+build/selftest/bench/<patch>, applies the patch, limits the bench to the
+named run and runs ``signoff run signoff/sched.toml --only bench -j 2``
+there. It passes only when the named case prints ``fail``. A run whose log
+does not begin with its ``RUN`` line and end with one ``BENCH`` line fails
+the self-test, as does a patch that does not apply. The table below gives
+the case lines of both copies.
+
+================================  ============  ==================================  ===================================
+Patch                             Case          Bad copy                            RTL
+================================  ============  ==================================  ===================================
+arbiter_reload_pointer_shared     reload_turns  grants 1000:1000:0:0 with weights   1143:285:286:286 and 77:1539:77:307
+                                                {1, 0, 0, 0}, 0:1428:286:286 with   (at least 249 and 70)
+                                                {0, 5, 0, 1}
+context_limit_write_clears_ready  limit_write   2 cycles in a row without a         no cycle without a request in any
+                                                request after each of the 6 writes  of the 12 writes
+                                                alone, none beside context 45
+issue_admit_reserves_grant        stall_end     one cycle without a request after   none
+                                                each of the 7 stalls
+cfg_port_ack_after_core_reset     single_ack    6 of 32 points wrong                0 of 32
+event_credit_two_stages           B2            request 10 cycles after the         8 cycles
+                                                return
+================================  ============  ==================================  ===================================
+
+The points that case single_ack fails on the bad copy are those with
+``cfg_req`` lowered 3 cycles after ``cfg_ack`` and ``rst_n`` falling 27.5
+to 35 ns after ``cfg_req``. There ``cfg_ack`` falls in the core reset
+while ``cfg_req`` is still high and rises again after ``cfg_req`` has
+fallen, which the read of ``INFO`` takes as its own acknowledge and reads 0.
+
+The patch event_credit_two_stages puts two register stages ahead of the
+event port register. With one stage the request comes at *t* + 9, which the
+rule allows and the case passes, so one stage is not a bad copy.
+
+9.3 Bench time
+--------------
+
+The bench check of ``signoff run signoff/sched.toml --only
+lock,design,bench -j 2`` passes all twelve runs on the RTL, with the cycles
+and CPU times below, under a load average of about 4 on 15 cores.
+
+===============  ==========  ========
+Run              Cycles      Time
+===============  ==========  ========
+workload         20,084      1.8 s
+weights          16,175      1.9 s
+backpressure     15,278      1.6 s
+bank_pair        10,512      1.2 s
+full_ring        20,682      2.2 s
+credit           19,636      1.7 s
+rendezvous       2,552       0.3 s
+invalid          106,541     9.7 s
+resets           138,505     13.3 s
+random, seed 1   39,270      3.0 s
+random, seed 2   37,051      2.7 s
+sweep            160,252     10.2 s
+all              586,538     50 s
+===============  ==========  ========
+
+The rule cases take 20,060 of these cycles (3.4%): 7,377 in the weights run,
+8,886 in the resets run, 2,262 in the credit run and 1,535 in the
+backpressure run. The total stays above the guideline of 40 s, and the
+wall times follow the load more than the cycle count.
