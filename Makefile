@@ -146,7 +146,7 @@ clean-sched:
 SIGNOFF       = signoff run signoff/sched.toml -j $(THREADS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: bench function formal formal-selftest formal-issued formal-issued-selftest model early ci ci-function ci-flow
+.PHONY: bench bench-selftest function formal formal-selftest formal-issued formal-issued-selftest model early ci ci-function ci-flow
 
 # Testbench, coverage and mutants on the RTL
 bench:
@@ -205,6 +205,10 @@ formal-issued-selftest:
 	  tail -n 5 $(ISSUED_FORMAL)_bad/sby.log; echo "formal-issued: the bad case did not run"; exit 1; \
 	fi
 
+# Each bad copy in tests/cases must fail its named bench case
+bench-selftest:
+	BENCH_SELFTEST_JOBS=$(THREADS) tests/bench_selftest.sh
+
 # Murphi models of the credit and rendezvous protocol, outside CI (rumur)
 model:
 	bash model/protocol/run.sh
@@ -222,7 +226,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: function, proofs, placement and floorplan checks passed"
 
-ci-function: function formal formal-selftest formal-issued formal-issued-selftest
+ci-function: function bench-selftest formal formal-selftest formal-issued formal-issued-selftest
 
 ci-flow:
 	SYNTH_BY_MODULE=0 $(MAKE) --no-print-directory place-global-selftest
