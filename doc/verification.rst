@@ -983,3 +983,18 @@ The rule cases take 20,060 of these cycles (3.4%): 7,377 in the weights run,
 8,886 in the resets run, 2,262 in the credit run and 1,535 in the
 backpressure run. The total stays above the guideline of 40 s, and the
 wall times follow the load more than the cycle count.
+
+9.4 Coverage and mutants
+------------------------
+
+The function checks of ``signoff run signoff/sched.toml --only
+lock,design,bench,coverage,mutants -j 3`` pass on the RTL with ``ISSUED``,
+the four repairs and the cases above. Coverage reaches 100% of lines (515
+of 515) and of branches (221 of 221), with 2 points in constant functions
+not counted. The default draw catches 28 of 30 mutants over all modules
+(one more proved equivalent, one set aside) and 17 of 20 in control logic,
+against bars of 26 and 14. The five survivors are numbers 4, 17, 96, 104
+and 106 of the table in section 8.7, with the same changes, and reasons (a)
+to (d) of section 7.3 hold for them, because the repairs change neither the
+intake, the rendezvous state nor the clock gate enables. The mutation runs
+took 1,501 s at three jobs.
