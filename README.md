@@ -13,17 +13,77 @@ gating and the product manufacturability rules.
 Release 1.1 adds the register `ISSUED` at 0x000C, a wrapping 32-bit count
 of the work requests accepted at the work link, and raises every hold
 endpoint to at least 6 ps at SS, TT and FF, as ECO 1 on release 1.0's
-layout.
+layout. Release 1.1 is the newest release.
+
+Release 2.0 is the block laid out again from its RTL. The RTL carries
+ISSUED and mends four faults of releases 1.0 to 1.2: classes of weight 0
+starved by budget grants, a second acknowledge after `rst_n` during a
+register access, idle cycles after a `CTX_LIMIT` write and after
+`work_ready` has been 0. Shift mode now times `scan_en` as an input. Its
+layout (run R11) is being built; it is neither signed off nor released.
 
 ECO 2 (release 1.2) adds spare-cell modules to release 1.1's layout for
-later metal-only fixes. Its layout is built (run E6); its sign-off and
-release state are in the status below.
+later metal-only fixes. It is signed off but not released, and waits for
+release 2.0.
 
 ![Routed layout of ECO 1 (run E3), with the cells that release 1.0 lacks in red](runs/img/final-e3.png)
 
 ## Status
 
-### Release 1.2 (ECO 2), open
+### Release 2.0 (repaired RTL), open
+
+Release 2.0 is laid out from the RTL, not as an ECO, because its repairs
+reach the grant loop and ECO 1's register is now part of the RTL. The
+sources differ from release 1.1 in these ways:
+
+- ISSUED and its checks, which ECO 1 held as patches, are in the RTL, the
+  reference model and the bench, and its step proof runs on the RTL (`make
+  formal-issued`).
+- The arbiter's reload grants take a pointer of their own, so the classes
+  that hold a ready context take reload grants in turn, whatever the budget
+  grants between them ("Send scheduler: ports and registers", section 4).
+- `cfg_ack` rises only when an access completes and, once the core is seen
+  in reset, stays low until the next access completes (section 6.1).
+- A `CTX_LIMIT` write forms its context's ready bits from the written value
+  in the cycle of the write, in place of clearing them for a cycle.
+- Admission counts the current cycle's grant only when that cycle was
+  admitted, so a grant follows the first cycle with room after a stall.
+- Shift mode times `scan_en` as an input of both clocks with the budget of
+  half the shift period and a minimum of 0, in place of case analysis
+  (`constraints/sched_shift.sdc`). Each repair stage of the flow mends hold
+  from `scan_en` in its func session with the case lifted, and the routed
+  repair asks 10 ps of hold, to keep release 1.1's 6 ps.
+
+Each repair has a bench case that fails on a copy of the RTL with the fault
+put back (`make bench-selftest`, patches in `tests/cases/`), and case B2
+now counts the credit latency from the edge that samples the return
+("Send scheduler: verification", section 9). Run R11 (`make final
+THREADS=12`, started at 74f89f2 in an empty build folder) builds the layout;
+the table gives what it has reached.
+
+| Target                                           | Measured                                          | Run, commit |
+|--------------------------------------------------|---------------------------------------------------|-------------|
+| Classes of weight 0 served in reload cycles      | case reload_turns: 1,143, 285, 286 and 286 grants of 2,000 with weights (1, 0, 0, 0) and 77, 1,539, 77 and 307 with (0, 5, 0, 1), at least 249 and 70 asked; release 1.1's RTL gives 1,000, 1,000, 0, 0 and 0, 1,428, 286, 286 | bench, 5866b08 |
+| One acknowledge for each access across `rst_n`   | case single_ack: 0 of 32 fall times and host delays wrong; 6 of 32 with the old port | bench, 5866b08 |
+| No idle cycle after a `CTX_LIMIT` write          | case limit_write: none in 12 writes; the old RTL left two idle cycles in a row after each write to a context streaming alone | bench, 5866b08 |
+| A request in every cycle after `work_ready` returns | case stall_end: none missing after stalls of 1 to 100 cycles; the old admission lost one cycle after each | bench, 5866b08 |
+| Credit return: request by *t* + 9, grant by *t* + 6 | request at *t* + 8 (case B2 prints 8), grant in *t* + 5 | bench, 5866b08 |
+| Sends per 1000 cycles (1000, 500)                | 1000 and 1000                                     | bench, 1b41ce2 |
+| Coverage and mutants                             | 100% of lines (515) and branches (221); 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), the five survivors of release 1.1's draw | `make function`, 1b41ce2 |
+| `scan_en` hold in shift mode                     | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes (estimated parasitics, no buffer needed); sign-off not reached | R11 |
+| Setup at SS, hold at every corner                | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed figures not reached | R11 |
+| Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
+| Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
+| Detailed routing, ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached | R11 |
+
+### Release 1.2 (ECO 2), signed off, not released
+
+ECO 2 waits for release 2.0. Its layout is release 1.1's with spares, so it
+keeps release 1.1's RTL, with the four faults that release 2.0 mends, and
+its shift mode holds `scan_en` by case analysis. Its steps and scripts
+(`make eco2` and the `eco2-` targets) work on release 1.0's sources and run
+at commit 238304e.
+
 
 ECO 2 ("Send scheduler: specification", section 15) places 107 spare
 modules of 27 spares on a 13 x 9 grid over release 1.1's layout, each spare
@@ -58,6 +118,11 @@ plan changed again after E5 (section 15).
 ![Release 1.2's layout (run E6), with the spare cells in red](runs/img/final-e6.png)
 
 ### Release 1.1 (ECO 1)
+
+Releases 1.0 and 1.1 have the four faults that release 2.0 mends, and
+their shift mode holds `scan_en` by case analysis. Their flow, `make eco1`
+and the `eco1-` targets run at commit 238304e, the last whose tree holds
+release 1.0's RTL.
 
 Release 1.1 is ECO 1 (run record "Run E3"), a scripted engineering change on
 release 1.0's final database, made by `make eco1` at 12 threads with
@@ -131,7 +196,7 @@ SS unless named.
 |-------------------------------------------------|-----------------------------------------------|------------------------|
 | Sends per 1000 cycles, two or more ready (1000) | 1000                                          | bench workload, eba4fe1 |
 | Sends per 1000 cycles, one context (500)        | 1000                                          | bench workload, eba4fe1 |
-| Credit return grantable within 6 cycles         | work request 7 cycles after the port (bound 9)| bench credit, 4571555  |
+| Credit return grantable within 6 cycles         | work request 8 cycles after the port, grant in cycle *t* + 5 (bounds 9 and 6) | bench credit, 0707517 |
 | Core clock 850 MHz, setup at SS with OCV        | +26.7 ps (worst: the grant loop, arbiter candidate to a context's occupancy), signoff slack check | R8, 8cdb4c2 |
 | Hold at SS, TT and FF, 8 ps uncertainty         | +6.6 ps at SS, +7.0 at TT, +1.7 at FF (func and shift; worst at FF a scan hop in the store, at SS a scan input), signoff slack check | R8, 8cdb4c2 |
 | Slew, capacitance, fanout at every corner       | pass, signoff electrical check (13 of 13 items) | R8, 8cdb4c2 |
@@ -229,17 +294,20 @@ four-state reset simulation, the clock report, the rule reports, the
 floorplan check and the view check) each fail their bad case in
 `tests/cases/`.
 
+Release 2.0's sources are closed as listed in its status above: the RTL
+with ISSUED and the four repairs, the bench with the rule cases and the
+corrected case B2, each case failing on its bad copy, the function checks
+(coverage 100%, 28 of 30 and 17 of 20 mutants), both proofs with their
+self-tests, and the shift constraints that time `scan_en`. Its layout is
+open (run R11, in the status above and under Open below).
+
 ECO 1 (release 1.1) is closed on run E3's layout as listed in the status
 above: the ISSUED register with its review (design review findings E1 to
 E8), bench cases and step proof, the ECO steps on release 1.0's database,
 SIGNOFF PASS of `sched_eco1` with frozen, equiv and rtl, hold of at least
 +7.2 ps at every corner and mode, every project script, the views and
-their check, and the ECO's lock, design and bench check and its proof in CI.
-The landing CI run of commit 457e113 (`.ci/run` on a clean checkout with
-an empty home folder) passed in 1,543 s, within the aim of 35 minutes. A
-rehearsal of `.ci/run` at b928fb4, with ECO 2's lock and design checks
-added, passed in 2,542 s, over that aim, while a six-thread routing trial
-shared the machine; an unshared time at this commit has not been measured.
+their check, and the ECO's lock, design and bench check and its proof,
+which CI ran until ISSUED moved into the tree's RTL.
 
 Release 1.0 rebuilds from a clean checkout (run R10, `make signoff
 THREADS=12`, 23,684 s as the only physical-design run on the machine): SIGNOFF PASS, every project
@@ -257,11 +325,40 @@ placement, tie routing and final steps (`make eco2`), release 1.2's layout
 (run E6), the spare inventory check with its self-test (six bad cases,
 each failing its own item, also on E6's final layout), the scan trace with
 its spare case, the spare leakage script, the sign-off configuration with
-its lock check in CI, and release 1.1 rebuilt by `make eco1` with no step
+its lock check (in CI up to 238304e), and release 1.1 rebuilt by `make eco1` with no step
 by hand (run E4).
 
 Open:
 
+- Release 2.0's layout: run R11 had not reached the end of detailed
+  routing when these figures were written; the ECO stage, the clock stage,
+  the final stage, the sign-off run with `--record`, the project's scripts,
+  the views and the release run remain. The flow's new steps (hold from
+  `scan_en` in each repair stage, 10 ps of hold in the routed repair) have
+  run only up to the repair on the global routes, and `scan_en`'s hold and
+  setup in shift mode have not been read by the sign-off command.
+- The clock stage's crowded pins were found on run R7's layout. The clock
+  tree of the repaired RTL names other buffers, and one of R7's eight pins
+  no longer exists, so the list may not name the pins that crowd on R11.
+  The stage stops on any router violation left, which would show it.
+- Bench weaknesses of the rule cases ("Send scheduler: verification",
+  section 9): the part of case limit_write with a second context streaming
+  never fails on the bad copy, because the arbiter grants the other context
+  in the gap (the part with one context fails after each of six writes);
+  case single_ack reaches the fault only with the host lowering `cfg_req`
+  three cycles after `cfg_ack`; the bad copy for case B2 delays the request
+  by two cycles, since a delay of one gives *t* + 9, which the rule allows.
+- Three statements of the documents found false of the RTL and left as
+  they are: the specification's section 3.1 has level 2 check a candidate
+  against the ready bit, where the arbiter checks the grantable bit;
+  "Send scheduler: ports and registers", section 5.2, takes the `CTX_STATE`
+  snapshot in the core cycle of the access, where the specification's
+  section 3.7 takes it two cycles before; the specification's section 3.4
+  gives the rendezvous flops a load enable, where they load every cycle
+  through a next-state multiplexer.
+- The bench takes 50 s of simulation under load, above the 40 s that the
+  sign-off command notes, and `make bench-selftest` about 9 minutes at two
+  jobs.
 - Release 1.2 is signed off (`sched_eco2`, SIGNOFF PASS on run E6's fixed
   layout) but not released: `signoff run signoff/sched_eco2.toml
   --release` has not been run on that layout (it takes about 35 minutes and
@@ -357,7 +454,9 @@ also needs Rumur (Debian package `rumur`).
 
 | Command                 | What it does                                                      |
 |-------------------------|-------------------------------------------------------------------|
-| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the proof, ECO 1's lock, design and bench checks and its ISSUED proof with self-test, ECO 2's lock and design checks, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks |
+| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the bench's bad copies, the rendezvous and ISSUED proofs with their self-tests, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks |
+| `make bench-selftest`   | each patch of `tests/cases/` that puts a repaired fault back (or delays the credit return) must fail its named bench case (`tests/bench_selftest.sh`) |
+| `make formal-issued`    | ISSUED step proof, and its self-test on a saturating count (`formal-issued-selftest`) |
 | `make bench`            | signoff's lock, design and bench checks                           |
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
@@ -370,11 +469,11 @@ also needs Rumur (Debian package `rumur`).
 | `make scan-shift`       | scan shift simulation of the placed netlist, every chain          |
 | `make fourstate`        | four-state reset simulation of the RTL in Icarus                  |
 | `make model`            | Murphi models of the credit and rendezvous protocol (outside CI)  |
-| `make eco1`             | ECO 1 on release 1.0's final database: patched copy of the sources (`eco/eco1/*.patch` applied under `build/eco1/src`), its synthesis, the cone copy and placement (`flow/eco1/cones.py`, `patch.tcl`), buffering and hold repair (`hold.tcl`), routing (`route.sh`), then release 1.0's clock and final stages on the ECO's folder; each step saves a database under `build/eco1` |
+| `make eco1` (at 238304e) | ECO 1 on release 1.0's final database: patched copy of the sources (`eco/eco1/*.patch` applied under `build/eco1/src`), its synthesis, the cone copy and placement (`flow/eco1/cones.py`, `patch.tcl`), buffering and hold repair (`hold.tcl`), routing (`route.sh`), then release 1.0's clock and final stages on the ECO's folder; each step saves a database under `build/eco1` |
 | `make signoff-eco1`     | `make eco1`, then `signoff run signoff/sched_eco1.toml` and the project's scripts on the ECO layout (scan shift, four-state on the patched copy, clock report, rule reports, floorplan check, views and their check) |
 | `make eco1-bench`, `make eco1-formal` | signoff's lock, design and bench checks on the patched copy; the ISSUED step proof and its self-test (`eco1-formal-selftest`) |
 | `make eco1-views`, `make eco1-check-views`, `make eco1-image` | hand-off views of the ECO layout and their check; picture with the new cells marked |
-| `make eco2`             | ECO 2 on release 1.1's final database: spares and their tie cells placed near their grid points on sites clear of release 1.1's wires, in two passes with the router's access points between them (`flow/eco2/spare_sites.py`, `access.tcl`, `spares.tcl`, content in `flow/eco2/spare_module.txt`), tie nets routed alone with every other wire held and spares whose tie net keeps a violation taken out (`tie_route.tcl`), the spares of `spares_out.txt` taken out (`fix.tcl`), then release 1.0's final stage; each step saves a database under `build/eco2` |
+| `make eco2` (at 238304e) | ECO 2 on release 1.1's final database: spares and their tie cells placed near their grid points on sites clear of release 1.1's wires, in two passes with the router's access points between them (`flow/eco2/spare_sites.py`, `access.tcl`, `spares.tcl`, content in `flow/eco2/spare_module.txt`), tie nets routed alone with every other wire held and spares whose tie net keeps a violation taken out (`tie_route.tcl`), the spares of `spares_out.txt` taken out (`fix.tcl`), then release 1.0's final stage; each step saves a database under `build/eco2` |
 | `make signoff-eco2`     | `make eco2`, then `signoff run signoff/sched_eco2.toml` and the project's scripts on the 1.2 layout (scan shift, four-state on the patched copy, clock report, rule reports, floorplan check, spare inventory, views and their check) |
 | `make eco2-spare-inventory`, `make eco2-spare-inventory-selftest`, `make eco2-scan-shift-selftest`, `make eco2-lock`, `make eco2-image` | spare inventory measured from the layout and compared with `doc/spare_inventory.txt`, and its bad cases; a spare scan flop put to use outside the chains, which the scan trace must fail; signoff's lock and design checks of ECO 2; picture with the spares marked |
 
@@ -387,7 +486,7 @@ The test command is `make ci`. Every stage writes its database under
 |----------------|-----------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                          |
 | `tb/`, `model/`| testbench, reference model, macro model, protocol models        |
-| `formal/`      | rendezvous state proof                                          |
+| `formal/`      | rendezvous state proof, ISSUED step proof                       |
 | `constraints/` | SDC for func and shift                                          |
 | `flow/`        | Yosys and OpenROAD scripts, rule script                         |
 | `scripts/`     | the project's own checks                                        |
@@ -395,6 +494,6 @@ The test command is `make ci`. Every stage writes its database under
 | `doc/`         | specification, interface, review, integration, verification     |
 | `runs/`        | run table and run records                                       |
 | `tests/cases/` | bad inputs that the project's own checks must fail on           |
-| `eco/eco1/`    | ECO 1's RTL and bench patches and the ISSUED proof              |
+| `eco/eco1/`    | ECO 1's RTL and bench patches and proof, for runs at 238304e    |
 | `flow/eco1/`   | ECO 1's steps on release 1.0's database                         |
 | `flow/eco2/`   | ECO 2's spare modules and steps on release 1.1's database       |
