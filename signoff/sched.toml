@@ -80,3 +80,14 @@ reason = "address, data and write enable are held while the request level is hig
 what   = "constant_output"
 names  = ["work_data[71]"]
 reason = "the context field of a work request is 8 bits wide, and with 128 contexts its top bit is always 0"
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# The chip times the block flat, which has read hold inside a block 4 to 6 ps
+# worse than the block alone, so every hold endpoint keeps 6 ps, as in
+# release 1.1.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
