@@ -16,7 +16,8 @@ from a clean checkout and stopped at detailed routing, in
 1.0's layout, in ``e3-eco1.rst``; E4, release 1.1 rebuilt by ``make eco1``,
 in ``e4-eco1-rebuild.rst``; E5, ECO 2's first attempt on release 1.1's
 layout, in ``e5-eco2-spares.rst``; E6, ECO 2 with a tie cell beside each
-spare, in ``e6-eco2-tie-per-spare.rst``. Timing is at SS in func mode. Placement figures use estimated
+spare, in ``e6-eco2-tie-per-spare.rst``; R11, release 2.0 laid out from
+the repaired RTL, in ``r11-repaired-rtl.rst``. Timing is at SS in func mode. Placement figures use estimated
 parasitics, so hold, overflow and DRC are given only from global routing on.
 
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================
@@ -117,4 +118,10 @@ E5     eba4fe1,    ECO 2,     --        --        --      --        227     88,0
 E6     eba4fe1,    ECO 2,     +2.2      0         +7.2    --        0       91,565     28,739.4
        eco1        sign-off,
                    full, 1.2
+R11    a96b070     placement  -4.6      -39.9     --      --        --      --         --
+R11    a96b070     global     -16.3     -235.0    -4.1    0         --      --         --
+                   route
+R11    a96b070     global     +40.1     0         +5.0    --        --      --         --
+                   route,
+                   repaired
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

@@ -1,0 +1,67 @@
+======================================================================
+Run R11: release 2.0 laid out from the repaired RTL
+======================================================================
+
+1 Setup
+=======
+
+Run R11 is ``make final THREADS=12`` in the project's checkout, started at
+commit 74f89f2 with an empty build folder on a new machine (15 cores,
+47 GB), so every stage ran from the sources. The RTL is release 1.0's with
+ECO 1's ISSUED register taken in and four repairs: the arbiter's reload
+pointer, the register port's acknowledge after a core reset, the ready bits
+at a ``CTX_LIMIT`` write, and the admission count after a stall. The shift
+constraints time ``scan_en`` as an input of both clocks (budget 5,000 ps,
+minimum 0) in place of case analysis. The flow differs from release 1.0's
+in three places: each repair stage mends hold from ``scan_en`` in its func
+session with the case lifted (``sched_scan_enable_hold`` in
+``flow/lib.tcl``), the routed repair asks 10 ps of hold in place of 5, and
+the clock stage's list of crowded pins leaves out one pin of run R7's tree
+that this tree does not have (commit 40a8049, read when the stage starts).
+
+Beside the run, the bench, its bad copies and the mutant draw ran at two to
+three jobs, and one rehearsal of ``.ci/run`` at eight threads.
+
+2 Figures by stage
+==================
+
+The table below compares R11 with run R10, which rebuilt release 1.0 with
+the same stages (R10's figures up to the global routes are those of run
+R6, whose databases R8 and R10 equal). Timing is func mode at SS with
+estimated parasitics.
+
+=====================  ================  ================  ==========  ==========
+Stage                  R11               R10 / R6          R11 (s)     R10 (s)
+=====================  ================  ================  ==========  ==========
+Synthesis              82,230 cells      82,972 cells      986         806
+Floorplan              --                --                23          18
+Power grid             --                --                112         93
+Global placement       --                --                494         433
+Placement              WNS -4.6 ps,      --                226         237
+                       TNS -39.9 ps
+Clock tree             --                --                314         296
+Repair                 setup +0.3 ps,    --                824         625
+                       hold +13.2 SS,
+                       +5.0 FF
+Global routing         -16.3 ps, hold    -24.5 ps          662         570
+                       -4.1 ps FF,
+                       overflow 0
+Repair on the routes   +40.1 ps, hold    +41.1 ps          871         750
+                       +13.1 SS, +5.0 FF
+=====================  ================  ================  ==========  ==========
+
+Hold from ``scan_en`` needed no buffer in either repair. Its worst slack
+was +282.7 ps at SS and +184.2 ps at FF after the clock tree, and +214.4
+and +125.3 ps on the global routes. The input delay counts from the mean
+clock arrival at the registers, so the tree of ``scan_en`` only has to
+outlast the skew and the library hold time.
+
+The first pass of detailed routing left 33,825 violations (R10: 34,586).
+
+3 Not reached
+=============
+
+The run had not ended detailed routing when this record was written. The
+ECO stage, the clock stage, the final stage, the sign-off command, the
+project's scripts and the views remain, and with them every routed figure
+of release 2.0.
