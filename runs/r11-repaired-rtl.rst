@@ -56,12 +56,32 @@ and +125.3 ps on the global routes. The input delay counts from the mean
 clock arrival at the registers, so the tree of ``scan_en`` only has to
 outlast the skew and the library hold time.
 
-The first pass of detailed routing left 33,825 violations (R10: 34,586).
+Detailed routing ended at zero violations after eight passes in 7,739 s
+(R10: five passes, 5,006 s, with the machine to itself). The counts after
+each pass are below.
+
+=====  ======  ======  ======  ====  ===  ===  ===  ===
+Run    1       2       3       4     5    6    7    8
+=====  ======  ======  ======  ====  ===  ===  ===  ===
+R11    33,825  6,521   5,254   138   9    5    5    0
+R10    34,586  6,855   5,639   187   0    --   --   --
+=====  ======  ======  ======  ====  ===  ===  ===  ===
+
+R11's time includes the rehearsal of ``.ci/run`` (eight threads, 3,263 s)
+and the bench and mutant runs that shared the machine in its first hour.
+
+On the extracted parasitics of the routed layout, before the ECO stage's
+repair, setup held +23.6 ps at SS and hold +8.4 ps at SS and -3.9 ps at FF
+(TNS -15.2 ps), with two slew or capacitance misses (R6, the same stage of
+release 1.0: setup +25.2 ps, hold +4.3 and -4.6 ps). The repair inserted 7
+buffers for slew and capacitance and 676 hold buffers against its 10 ps
+margin. Hold from ``scan_en`` read +198.3 ps at SS and +116.4 ps at FF and
+again needed no buffer.
 
 3 Not reached
 =============
 
-The run had not ended detailed routing when this record was written. The
+The run had not ended the ECO stage when this record was written. The
 ECO stage, the clock stage, the final stage, the sign-off command, the
 project's scripts and the views remain, and with them every routed figure
 of release 2.0.
