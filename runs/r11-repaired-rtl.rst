@@ -78,6 +78,15 @@ buffers for slew and capacitance and 676 hold buffers against its 10 ps
 margin. Hold from ``scan_en`` read +198.3 ps at SS and +116.4 ps at FF and
 again needed no buffer.
 
+The ECO stage's routing of the touched nets stopped after two passes (1,325
+and 464 violations) on DRT-1231 at one pin, which has no access point::
+
+   [ERROR DRT-1231] Pin u_context.g_context\[46\].large_q\[10\]$_DFFE_PP_/D does not have access point
+   eco: routing again in a new process (1 of 2), pins freed: u_context.g_context\[46\].large_q\[10\]$_DFFE_PP_/D
+
+The stage then routed again from its saved placement with that pin's net
+freed, as it did twice in runs R6 and R10.
+
 3 Not reached
 =============
 

@@ -70,11 +70,12 @@ the table gives what it has reached.
 | Credit return: request by *t* + 9, grant by *t* + 6 | request at *t* + 8 (case B2 prints 8), grant in *t* + 5 | bench, 5866b08 |
 | Sends per 1000 cycles (1000, 500)                | 1000 and 1000                                     | bench, 1b41ce2 |
 | Coverage and mutants                             | 100% of lines (515) and branches (221); 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), the five survivors of release 1.1's draw | `make function`, 1b41ce2 |
-| `scan_en` hold in shift mode                     | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes (estimated parasitics, no buffer needed); sign-off not reached | R11 |
-| Setup at SS, hold at every corner                | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed figures not reached | R11 |
+| `scan_en` hold in shift mode                     | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes, +198.3 and +116.4 ps on the extracted routed layout (no buffer needed at any stage); the sign-off command has not read it | R11 |
+| Setup at SS, hold at every corner                | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed and extracted, before the ECO stage's repair: setup +23.6 ps, hold +8.4 ps SS and -3.9 ps FF (676 hold buffers then inserted against a 10 ps margin); sign-off figures not reached | R11 |
 | Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
+| Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
-| Detailed routing, ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached | R11 |
+| ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached: the ECO stage's routing stopped on DRT-1231 at one pin after two passes (1,325 and 464 violations) and was routing again in a new process when the session ended | R11 |
 
 ### Release 1.2 (ECO 2), signed off, not released
 
@@ -307,7 +308,11 @@ E8), bench cases and step proof, the ECO steps on release 1.0's database,
 SIGNOFF PASS of `sched_eco1` with frozen, equiv and rtl, hold of at least
 +7.2 ps at every corner and mode, every project script, the views and
 their check, and the ECO's lock, design and bench check and its proof,
-which CI ran until ISSUED moved into the tree's RTL.
+which CI ran until ISSUED moved into the tree's RTL. A rehearsal of
+`.ci/run` in a fresh clone of 40a8049 with an empty home folder passed in
+3,263 s while run R11's detailed routing (12 threads) shared the machine;
+the landing CI run at stop 24 took 1,383 s with ECO 1's checks in place of
+the bench's bad copies.
 
 Release 1.0 rebuilds from a clean checkout (run R10, `make signoff
 THREADS=12`, 23,684 s as the only physical-design run on the machine): SIGNOFF PASS, every project
@@ -330,13 +335,15 @@ by hand (run E4).
 
 Open:
 
-- Release 2.0's layout: run R11 had not reached the end of detailed
-  routing when these figures were written; the ECO stage, the clock stage,
+- Release 2.0's layout: run R11 was in its ECO stage when these figures
+  were written, routing again after a DRT-1231 stop; the ECO stage, the clock stage,
   the final stage, the sign-off run with `--record`, the project's scripts,
   the views and the release run remain. The flow's new steps (hold from
   `scan_en` in each repair stage, 10 ps of hold in the routed repair) have
-  run only up to the repair on the global routes, and `scan_en`'s hold and
-  setup in shift mode have not been read by the sign-off command.
+  run through the ECO stage's repair, and `scan_en`'s hold and setup in
+  shift mode have not been read by the sign-off command. Release 1.0's ECO
+  stage stopped on DRT-1231 twice in runs R6 and R10 and R11's once so far;
+  the stage allows two restarts, so a third stop would fail it.
 - The clock stage's crowded pins were found on run R7's layout. The clock
   tree of the repaired RTL names other buffers, and one of R7's eight pins
   no longer exists, so the list may not name the pins that crowd on R11.
