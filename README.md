@@ -75,7 +75,8 @@ the table gives what it has reached.
 | Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
 | Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
-| ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached: the ECO stage's routing stopped on DRT-1231 at one pin after two passes (1,325 and 464 violations) and was routing again in a new process when the session ended | R11 |
+| ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached: the ECO stage's routing stopped on DRT-1231 at one pin after two passes (1,325 and 464 violations) and was routing again in a new process when these figures were written | R11 |
+| Project scripts before routing                   | four-state reset simulation of the RTL passes (no unknown in 3,433 `clk` samples); scan shift of R11's placed netlist passes through all 16 chains (chain 15 of 89 flops, the others of 571 to 572) | `make fourstate`, `make scan-shift`, R11 placement |
 
 ### Release 1.2 (ECO 2), signed off, not released
 
@@ -84,7 +85,6 @@ keeps release 1.1's RTL, with the four faults that release 2.0 mends, and
 its shift mode holds `scan_en` by case analysis. Its steps and scripts
 (`make eco2` and the `eco2-` targets) work on release 1.0's sources and run
 at commit 238304e.
-
 
 ECO 2 ("Send scheduler: specification", section 15) places 107 spare
 modules of 27 spares on a 13 x 9 grid over release 1.1's layout, each spare
