@@ -87,6 +87,11 @@ and 464 violations) on DRT-1231 at one pin, which has no access point::
 The stage then routed again from its saved placement with that pin's net
 freed, as it did twice in runs R6 and R10.
 
+Two of the project's scripts ran beside the run: the four-state reset
+simulation of the RTL (``make fourstate``, no unknown in 3,433 ``clk``
+samples) and the scan shift of R11's placed netlist (``make scan-shift``,
+every bit of all 16 chains out as shifted in).
+
 3 Not reached
 =============
 
