@@ -90,7 +90,9 @@ freed, as it did twice in runs R6 and R10.
 Two of the project's scripts ran beside the run: the four-state reset
 simulation of the RTL (``make fourstate``, no unknown in 3,433 ``clk``
 samples) and the scan shift of R11's placed netlist (``make scan-shift``,
-every bit of all 16 chains out as shifted in).
+every bit of all 16 chains out as shifted in). The clock report on the
+clock tree database read an insertion delay of 306.5 ps and a skew of
+52.9 ps at SS (bounds 350 and 80 ps).
 
 3 Not reached
 =============

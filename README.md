@@ -76,6 +76,7 @@ the table gives what it has reached.
 | Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
 | ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached: the ECO stage's routing stopped on DRT-1231 at one pin after two passes (1,325 and 464 violations) and was routing again in a new process when these figures were written | R11 |
+| Insertion 350 ps, skew 80 ps at SS              | 306.5 ps and 52.9 ps on the clock tree database with estimated wires (project's clock report); routed figures not reached | `make clock-report`, R11 |
 | Project scripts before routing                   | four-state reset simulation of the RTL passes (no unknown in 3,433 `clk` samples); scan shift of R11's placed netlist passes through all 16 chains (chain 15 of 89 flops, the others of 571 to 572) | `make fourstate`, `make scan-shift`, R11 placement |
 
 ### Release 1.2 (ECO 2), signed off, not released
