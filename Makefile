@@ -290,7 +290,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route_repair route clock_route final final-image clock-report clock-report-selftest
+.PHONY: cts repair route_global route_repair route clock_route fix final final-image clock-report clock-report-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -337,8 +337,17 @@ clock_route: eco
 	  flow/sched/clock_route_crowded.txt,\
 	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/clock_route.sh "$(OPENROAD)")
 
-final: clock_route
-	$(call run_stage,9_final.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) flow/sched/final.tcl,\
+# Last slew, capacitance and hold misses of the clock stage's layout, judged on
+# its extracted wires: a buffer at the driver of each net over a limit, hold
+# buffers under a 10 ps margin, new cells alone legalized and their nets
+# routed again (fix.tcl). The stage fails on any limit miss left.
+fix: clock_route
+	$(call run_stage,8_fix.odb,$(BUILD)/8_clock.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/route_layers.tcl flow/sched/fix_extract.tcl flow/sched/fix.tcl flow/sched/fix_stage.sh,\
+	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/fix_stage.sh "$(OPENROAD)")
+
+final: fix
+	$(call run_stage,9_final.odb,$(BUILD)/8_fix.odb $(FLOW_TCL) flow/sched/final.tcl,\
 	  $(OPENROAD) flow/sched/final.tcl)
 
 # Picture of the final layout, supply wiring left out

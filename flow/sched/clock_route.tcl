@@ -764,16 +764,49 @@ proc clear_access_points {} {
   puts "stored access points cleared: $slots slots of [dict size $masters] masters, $cleared of the block's pins"
 }
 
-# One routing of the non-special nets; returns the router's violations
-proc route_step {label} {
-  global report_dir report
+# One routing of the non-special nets. Returns the router's violations that
+# involve a net routed in the step (names in the dict routed); a violation
+# whose sources are all held nets, supply nets, instances or obstructions lies
+# between shapes that the router cannot move and is listed in the report
+# only. In run R11's first clock stage one such violation, between a held
+# leaf net's wire on M6 and a VDD strap, stood in every pass: the ECO stage's
+# routing of the same wires had ended at zero, and the held wire is only a
+# copy of it as special wiring for the session. The final layout's shapes are
+# judged by the sign-off command's drc check. The router stops after
+# clock_route_passes passes (run R8 needed nine, seven and one).
+set clock_route_passes 20
+proc route_step {label routed} {
+  global report_dir report clock_route_passes
   clear_access_points
   set start [clock seconds]
-  detailed_route -output_drc $report_dir/clock_route_${label}_drc.rpt -drc_report_iter_step 1 -verbose 1
-  set violations [detailed_route_num_drvs]
+  set drc_file $report_dir/clock_route_${label}_drc.rpt
+  detailed_route -output_drc $drc_file -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $clock_route_passes
+  set total [detailed_route_num_drvs]
   set seconds [expr {[clock seconds] - $start}]
-  puts "routing $label: $violations violations in $seconds s"
-  puts $report "  routing $label: $violations violations in $seconds s"
+  set fixed {}
+  set violations 0
+  if {$total > 0} {
+    if {![file exists $drc_file]} { error "no router report $drc_file for $total violations" }
+    set handle [open $drc_file]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} $text]
+    if {[llength $entries] != $total} {
+      error "router report $drc_file lists [llength $entries] violations, the router counted $total"
+    }
+    foreach entry $entries {
+      regexp {srcs: ([^\n]*)} $entry -> sources
+      set mine 0
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {[dict exists $routed $name]} { set mine 1 }
+      }
+      if {$mine} { incr violations } else { lappend fixed [regsub -all {\s+} $entry " "] }
+    }
+  }
+  puts "routing $label: $total violations in $seconds s, $violations of them on nets routed here"
+  puts $report "  routing $label: $total violations in $seconds s, $violations of them on nets routed here"
+  foreach entry $fixed { puts $report "    between fixed shapes: $entry" }
   flush $report
   return $violations
 }
@@ -877,7 +910,7 @@ if {$step eq "route"} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  set violations [route_step "${round}a"]
+  set violations [route_step "${round}a" $chosen]
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
   # Freed nets stay without a wire, their guides back, for the next step
@@ -914,7 +947,7 @@ if {$step eq "route"} {
     lappend held [hold $net]
   }
   puts "nets held: [llength $held], freed nets to route: [dict size $freed]"
-  set violations [route_step "${round}b"]
+  set violations [route_step "${round}b" $freed]
   set unrouted {}
   set rerouted_length 0
   dict for {name net} $freed {

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-sched_load 8_clock
+sched_load 8_fix
 set block [ord::get_db_block]
 
 # ==============================================================================
