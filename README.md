@@ -20,7 +20,8 @@ ISSUED and mends four faults of releases 1.0 to 1.2: classes of weight 0
 starved by budget grants, a second acknowledge after `rst_n` during a
 register access, idle cycles after a `CTX_LIMIT` write and after
 `work_ready` has been 0. Shift mode now times `scan_en` as an input. Its
-layout (run R11) is being built; it is neither signed off nor released.
+layout (run R11) has reached its final database; the sign-off command has
+not been run on it, so it is neither signed off nor released.
 
 ECO 2 (release 1.2) adds spare-cell modules to release 1.1's layout for
 later metal-only fixes. It is signed off but not released, and waits for
@@ -75,7 +76,8 @@ the table gives what it has reached.
 | Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
 | Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
-| ECO and clock stages, final layout, SIGNOFF PASS, release run | not reached: the ECO stage's routing stopped on DRT-1231 at one pin after two passes (1,325 and 464 violations) and was routing again in a new process when these figures were written | R11 |
+| ECO, clock, fix and final stages                 | ECO stage: routing restarted once after DRT-1231 (one pin freed) and ended at 0 violations; flow figures on its extracted wires setup +24.0 ps, hold +19.7 SS and +6.9 FF, 2 limit misses on one net. Clock stage (second attempt, 14 more crowded pins): 0 violations in each routing, no clock wire on M1 to M4 outside the pin access bound, 3,425 s. Fix stage: 1 net buffered for its limits, 58 hold buffers, one DRT-1231 restart, 0 router violations, routed and extracted setup +20.6 ps, hold +19.5 SS and +7.2 FF, 0 limit misses, 7,260 s. Final stage 183 s | R11, 9d51b2b |
+| SIGNOFF PASS, project scripts on the final layout, views, release run | not run: the session's time ran out when the final stage ended | R11 |
 | Insertion 350 ps, skew 80 ps at SS              | 306.5 ps and 52.9 ps on the clock tree database with estimated wires (project's clock report); routed figures not reached | `make clock-report`, R11 |
 | Project scripts before routing                   | four-state reset simulation of the RTL passes (no unknown in 3,433 `clk` samples); scan shift of R11's placed netlist passes through all 16 chains (chain 15 of 89 flops, the others of 571 to 572) | `make fourstate`, `make scan-shift`, R11 placement |
 
@@ -336,19 +338,26 @@ by hand (run E4).
 
 Open:
 
-- Release 2.0's layout: run R11 was in its ECO stage when these figures
-  were written, routing again after a DRT-1231 stop; the ECO stage, the clock stage,
-  the final stage, the sign-off run with `--record`, the project's scripts,
-  the views and the release run remain. The flow's new steps (hold from
+- Release 2.0's layout: run R11 reached 9_final (ECO, clock, fix and final
+  stages done; the ECO stage's routing restart was finished by running
+  `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` by hand after the
+  earlier session ended, and its stamp written by the stage rule). The
+  sign-off run with `--record`, the project's scripts on the final layout,
+  the views and the release run remain. The fix stage's hold at FF is
+  +7.2 ps by the flow's extraction; the sign-off command has read R8's FF
+  hold up to 3 ps lower than the flow did, so the 6 ps goal may not hold. The flow's new steps (hold from
   `scan_en` in each repair stage, 10 ps of hold in the routed repair) have
   run through the ECO stage's repair, and `scan_en`'s hold and setup in
   shift mode have not been read by the sign-off command. Release 1.0's ECO
   stage stopped on DRT-1231 twice in runs R6 and R10 and R11's once so far;
   the stage allows two restarts, so a third stop would fail it.
-- The clock stage's crowded pins were found on run R7's layout. The clock
-  tree of the repaired RTL names other buffers, and one of R7's eight pins
-  no longer exists, so the list may not name the pins that crowd on R11.
-  The stage stops on any router violation left, which would show it.
+- The clock stage's first attempt on R11 stood at 39 violations from its
+  fifth pass, at clock pins that R7's crowded list did not name and one
+  between a held leaf wire and a VDD strap; 14 pins were added from that
+  attempt's router report, and a routing now fails only on violations that
+  involve a net it routed (the others are listed in its report). That
+  classifier and the fix stage's check for leftover limit misses have not
+  been seen to fail on a bad input.
 - Bench weaknesses of the rule cases ("Send scheduler: verification",
   section 9): the part of case limit_write with a second context streaming
   never fails on the bad copy, because the arbiter grants the other context
@@ -469,7 +478,7 @@ also needs Rumur (Debian package `rumur`).
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
 | `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
-| `make route`, `make eco`, `make clock_route`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed, and the nets at the crowded pins of `flow/sched/clock_route_crowded.txt` routed again after them, each routing in its own process (`flow/sched/clock_route.sh`; `CLOCK_ROUTE_DRY=1` stops before the first routing and saves the obstructions for a look); fill, final database, GDS and SPEF |
+| `make route`, `make eco`, `make clock_route`, `make fix`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed, and the nets at the crowded pins of `flow/sched/clock_route_crowded.txt` routed again after them, each routing in its own process (`flow/sched/clock_route.sh`; `CLOCK_ROUTE_DRY=1` stops before the first routing and saves the obstructions for a look; a routing fails only on violations that involve a net it routed, and stops after 20 passes); on the clock stage's extracted layout a buffer at the driver of each net over a slew or capacitance limit and hold buffers to a 10 ps margin, new cells alone legalized and their nets routed again, failing on any limit miss left (`flow/sched/fix_stage.sh`, `FIX_SKIP_ROUTE=1` stops before routing and saves nothing); fill, final database, GDS and SPEF |
 | `make views`, `make check-views` | hand-off views from the final database (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check against the layout |
 | `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
 | `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
