@@ -226,7 +226,8 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: function, proofs, placement and floorplan checks passed"
 
-ci-function: function bench-selftest formal formal-selftest formal-issued formal-issued-selftest
+ci-function: function bench-selftest formal formal-selftest formal-issued formal-issued-selftest \
+             clock-route-selftest
 
 ci-flow:
 	SYNTH_BY_MODULE=0 $(MAKE) --no-print-directory place-global-selftest
@@ -290,7 +291,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route_repair route clock_route fix final final-image clock-report clock-report-selftest
+.PHONY: cts repair route_global route_repair route clock_route fix final final-image clock-report clock-report-selftest clock-route-selftest fix-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -371,6 +372,18 @@ clock-report-selftest: cts
 	else \
 	  echo "clock_report did not fail the bad case on skew"; exit 1; \
 	fi
+
+# The clock stage's count of router violations, on made-up router reports:
+# one case must count a violation on a routed net, and two must stop
+clock-route-selftest:
+	@$(OPENROAD) tests/clock_route_selftest.tcl
+
+# The fix stage's leftover-limit check on the clock stage's layout, which is
+# over its limits before the fix stage's repair, and on an unparsed line
+fix-selftest: fix
+	@mkdir -p $(BUILD)/logs
+	@$(OPENROAD) tests/fix_limits_selftest.tcl > $(BUILD)/logs/fix_selftest.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/logs/fix_selftest.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Hand-off views
