@@ -291,7 +291,7 @@ scan-shift-selftest:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts repair route_global route_repair route clock_route fix final final-image clock-report clock-report-selftest clock-route-selftest fix-selftest
+.PHONY: cts repair route_global route_repair route clock_route fix reclock final final-image clock-report clock-report-selftest clock-route-selftest fix-selftest
 
 cts: place
 	$(call run_stage,6_cts.odb,$(BUILD)/5_place.odb $(FLOW_TCL) $(FUNC_SDC) \
@@ -347,8 +347,16 @@ fix: clock_route
 	  flow/sched/route_layers.tcl flow/sched/fix_extract.tcl flow/sched/fix.tcl flow/sched/fix_stage.sh,\
 	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/fix_stage.sh "$(OPENROAD)")
 
-final: fix
-	$(call run_stage,9_final.odb,$(BUILD)/8_fix.odb $(FLOW_TCL) flow/sched/final.tcl,\
+# The clock stage's routing again on the fix stage's layout, whose routing can
+# move clock wires onto M1 to M4 (flow/sched/reclock.sh)
+reclock: fix
+	$(call run_stage,8_reclock.odb,$(BUILD)/8_fix.odb $(FLOW_TCL) $(FUNC_SDC) \
+	  flow/sched/clock_cells.tcl flow/sched/clock_route.tcl flow/sched/clock_route.sh \
+	  flow/sched/clock_route_crowded.txt flow/sched/reclock.sh,\
+	  timeout $(ROUTE_TIME_LIMIT) bash flow/sched/reclock.sh "$(OPENROAD)")
+
+final: reclock
+	$(call run_stage,9_final.odb,$(BUILD)/8_reclock.odb $(FLOW_TCL) flow/sched/final.tcl,\
 	  $(OPENROAD) flow/sched/final.tcl)
 
 # Picture of the final layout, supply wiring left out

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-sched_load 8_fix
+sched_load 8_reclock
 set block [ord::get_db_block]
 
 # ==============================================================================
