@@ -18,7 +18,10 @@ stages) is the signed-off layout: the sign-off command gives SIGNOFF PASS
 and every script of the project passes on it, the product rule reports
 included (run record "Run R8"). The views that ``make views`` builds
 (section 10) were built and checked from R8's final layout, which release
-1.0 (commit d9ad9ec) carries. Each figure below names the run that gave it.
+1.0 (commit d9ad9ec) carries. Release 2.0 is a new layout (run R11), signed
+off the same way; section 13 gives what changes and its figures, and the
+views that ``make views`` builds now come from R11's final layout. Each
+figure below names the run that gave it.
 
 1.1 Size
 --------
@@ -69,6 +72,8 @@ R7     extracted, final layout   SS      262.2  284.9  322.3  60.1
 R7     extracted, final layout   FF      164.3  184.7  221.4  57.1
 R8     extracted, final layout   SS      262.3  285.0  322.5  60.1
 R8     extracted, final layout   FF      164.4  184.8  221.5  57.1
+R11    extracted, final layout   SS      242.5  265.6  288.5  46.0
+R11    extracted, final layout   FF      156.3  171.6  189.2  32.9
 =====  ========================  ======  =====  =====  =====  =====
 
 The target is at most 350 ps with at most 80 ps of skew at SS. Run R3's
@@ -80,7 +85,8 @@ pins on the register tree (8,548 register and 8 macro clock pins). Run R7's
 come from its final layout after the clock stage, which routed 33 clock
 nets above the leaf level again on M5 to M7; the latest pin moved from
 318.7 to 322.3 ps. Run R8's come from its final layout, whose clock stage
-routed 38 such nets and 262 neighbouring signal nets again.
+routed 38 such nets and 262 neighbouring signal nets again. Run R11 is
+release 2.0's layout (section 13), built anew from the repaired RTL.
 
 The port budgets of section 3 count from the mean arrival at the block's
 registers. The chip must therefore balance its clock at the clk pin so that
@@ -397,9 +403,10 @@ which is also an estimate.
 ----------
 
 ``make views`` writes the views below from the final database into
-``build/sched/views``. They are currently built from run R8's final layout,
-by the hand-off step of ``make signoff`` (334 s for the views, 272 s for
-their check, attempt R8b).
+``build/sched/views``. They are currently built from run R11's final layout
+(release 2.0), by the hand-off step of ``make signoff`` (369 s for their
+check); sections 10.2 and 10.3 give release 1.0's figures from run R8, and
+section 13 release 2.0's.
 
 ================  ================================  ==========================================
 View              Files                             Content
@@ -617,3 +624,74 @@ net of their own clock, a scan chain of their own domain, a clear through
 the D logic), and the limits of its section 15.8 to the size of a fix. The
 block owner makes such a fix as a release of its own, with its own sign-off
 configuration that keeps ``base_layers`` against release 1.2.
+
+13 Release 2.0
+==============
+
+Release 2.0 is the block laid out again from its RTL (run R11), with
+ISSUED in the RTL and four repairs of releases 1.0 to 1.2: reload grants
+that take the classes with a ready context in turn ("Send scheduler: ports
+and registers", section 4), one acknowledge for each register access across
+``rst_n`` (section 6.1), no idle cycle after a ``CTX_LIMIT`` write and none
+after ``work_ready`` returns. Shift mode times ``scan_en`` as an input of
+both clocks with the scan budget of section 3 and a minimum of 0, in place
+of case analysis, and the shift views carry it. Its views are built by
+``make views`` from R11's final layout into ``build/sched/views`` and
+checked by ``make check-views``, in the form of section 10.
+
+13.1 What changes for the chip
+------------------------------
+
+The outline, the pins, their order and layers, the reserved tracks and the
+power entry follow the same floorplan script as release 1.0, and the
+floorplan check passes on R11's layout; the cells, the clock tree and the
+routing are new. Scan chains 0 to 13 hold 572 flops, chain 14 holds 571 and
+chain 15 (clk_cfg) 89, so a full scan load takes 572 shift cycles. The
+tester's ``scan_en`` must meet the shift budget of section 3 at the pin,
+counted from the mean clock arrival below; hold from ``scan_en`` has over
+100 ps to spare at FF. Software sees the register map of release 1.1
+(ISSUED at 0x000C); weight-0 classes now take reload grants in turn, and
+``cfg_ack`` stays low from a core reset until the next access completes.
+
+13.2 Figures
+------------
+
+The figures of the release 2.0 layout are listed below, from run R11's
+sign-off at commit f2ced5e. Hold is at the worst endpoint of each corner,
+func and shift alike, with the 8 ps uncertainty and 5% OCV.
+
+==========================================  ==============================  =====
+Figure                                      Value                           Run
+==========================================  ==============================  =====
+Setup at SS, func                           +21.9 ps                        R11
+Hold at SS, TT, FF (func and shift)         +19.7, +13.2, +7.2 ps           R11
+``scan_en`` hold at SS, FF (shift)          +201.0, +116.3 ps               R11
+Insertion delay and skew at SS              288.5 ps, 46.0 ps               R11
+Insertion delay and skew at FF              189.2 ps, 32.9 ps               R11
+Mean late arrival at the registers, SS, FF  265.6 ps, 171.6 ps              R11
+Mean arrival at clk's port registers        246.8 ps, 160.2 ps              R11
+(sign-off command), SS, FF
+Port skew of clk at SS (bound 58.8 ps)      14.5 ps                         R11
+Static IR drop, VDD and VSS                 1.66%, 1.64%                    R11
+Power (workload)                            53.8 mW                         R11
+Cells on the final layout                   85,806                          R11
+View check                                  every item passes               R11
+==========================================  ==============================  =====
+
+The chip balances its clock at the clk pin against these mean arrivals, as
+section 2 describes for release 1.0; they are about 20 ps earlier at SS and
+13 ps earlier at FF than release 1.0's.
+
+The models of release 2.0 carry, against the block with 5% OCV, the input
+hold optimism below in ps, from ``make check-views`` on R11's layout. The
+chip keeps these amounts as margin, as for release 1.0 (section 10.3).
+
+==================  =======  =======
+Input group         Hold SS  Hold FF
+==================  =======  =======
+Descriptor inputs   15.0     10.6
+Event inputs        14.7     10.5
+work_ready          19.1     12.5
+Register inputs     6.1      3.8
+Scan inputs (func)  12.5     4.1
+==================  =======  =======

@@ -133,9 +133,124 @@ Slew or cap misses      2       1         0
 The repaired column reads the old net's parasitics on the driver side of
 the new buffer. The final stage took 183 s.
 
-4 Not reached
-=============
+4 First sign-off and the second clock stage
+===========================================
 
-The sign-off command, the project's scripts on the final layout, the views
-and the release run were not run: the session's time ran out when the
-final stage ended. Every routed figure above is the flow's own extraction.
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` kept every stage and ran
+the sign-off command on that final layout: SIGNOFF PASS, 28 checks, with
+setup +20.6 ps at SS and hold +19.5, +12.9 and +7.2 ps at SS, TT and FF,
+the flow's own figures to 0.1 ps. Every project script passed except the
+rule reports: ``clock_layers`` found 30 clock nets above the leaf level
+with 75 shapes (53.8 um) on M1 to M4 outside the pin access bound, among
+them ``clk`` beside its root buffer and ``clk_cfg`` beside its first
+buffer, each a segment of 1 to 3 um between two clock cells. The same
+report on the clock stage's database (``RULE_DB=build/sched/8_clock.odb``)
+found none, so the fix stage's routing of its 123 nets had moved them: the
+detailed router rips up and reroutes neighbouring wires to clear its
+violations, clock wires included.
+
+Commit f2ced5e adds a second clock stage (``make reclock``,
+``flow/sched/reclock.sh``), which runs the clock stage's scripts unchanged
+on the fix stage's database in a build folder of its own; the final stage
+reads its result. On R11 it routed the 30 nets with every other net held
+and 245 neighbours at 9 crowded pins freed (0 violations in 963 s), then
+the freed nets (0 in 1,157 s), then one net again in a second round (0 in
+38 s), with no held wire changed and no clock net left off M5 to M7
+(2,867 s for the stage). The sign-off run with ``--record`` then ran again
+on the new final layout (section 5). The first run's ``runs/signoff.csv``
+rows were not committed.
+
+5 Sign-off
+==========
+
+On the final layout after the second clock stage, ``make signoff
+THREADS=12 SIGNOFF_FLAGS=--record`` (commit f2ced5e, every stage kept)
+gave SIGNOFF PASS, 28 checks, with frozen, antenna, rebuilt, levels,
+faults and record not applicable, in 2,997 s, and every project script
+passed: scan shift of the final netlist (16 chains, every bit out as
+shifted in), the four-state reset simulation, the clock report, the rule
+reports (clock_layers 0 misses, reserved tracks 0, padding 0, SLVT 1.85%),
+the floorplan check, and the views with their check. The figures before
+and after the repairs are listed below: release 1.0 from run R8's sign-off,
+release 1.1 from run E3's, release 2.0 from this run.
+
+==============================  ===============  ===============  ===============
+Figure                          Release 1.0      Release 1.1      Release 2.0
+==============================  ===============  ===============  ===============
+Setup at SS, func               +26.7 ps         +2.2 ps          +21.9 ps
+Hold at SS (func, shift)        +6.6 ps          +17.5 ps         +19.7 ps
+Hold at TT (func, shift)        +7.0 ps          +13.0 ps         +13.2 ps
+Hold at FF (func, shift)        +1.7 ps          +7.2 ps          +7.2 ps
+``scan_en`` hold, SS / FF       not timed        not timed        +201.0 / +116.3 ps
+``scan_en`` setup at SS         not timed        not timed        +4,295.1 ps
+Insertion, skew at SS           322.5, 60.1 ps   324.8, 62.6 ps   288.5, 46.0 ps
+Insertion, skew at FF           221.5, 57.1 ps   223.9, 59.6 ps   189.2, 32.9 ps
+Port skew of clk at SS          30.9 ps          33.1 ps          14.5 ps
+Clock slew at TT                54.1 ps          54.1 ps          51.0 ps
+Static IR drop, VDD / VSS       1.66 / 1.64%     1.66 / 1.64%     1.66 / 1.64%
+Power                           53.8 mW          54.1 mW          53.8 mW
+Cells on the layout             85,281           85,983           85,806
+DRC stock markers (not judged)  25,282           25,834           26,808
+==============================  ===============  ===============  ===============
+
+Insertion and skew are the project's clock report on the extracted final
+layout (late arrivals at the register and macro clock pins); port skew and
+clock slew are the sign-off command's. The mean late arrival at the
+registers is 265.6 ps at SS and 171.6 ps at FF in the clock report, and
+the sign-off command's mean arrival at the port registers of clk is
+246.8 ps at SS and 160.2 ps at FF.
+
+The end of ``make signoff`` (its summary, ``build/sched/reports/signoff_summary.txt``):
+
+.. code-block:: text
+
+   signoff         SIGNOFF PASS sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan-shift      PASS
+   fourstate       PASS
+   clock-report    PASS
+   rule-reports    PASS
+   check-floorplan PASS
+   handoff         PASS
+
+and the rule report and clock report lines:
+
+.. code-block:: text
+
+   PASS  clock_layers     251 nets above the leaf level, 743 leaf nets, 306.435 um pin access, misses 0 (0.000 um)
+   PASS  slvt_share       SLVT 1585 of 85806 cells (1.85%), limit 28%
+   PASS  insertion        288.5 ps at ss, bound 350.0 ps
+   PASS  skew             46.0 ps at ss, bound 80.0 ps
+
+The layout picture is ``runs/img/final-r11.png`` (``make final-image``).
+
+The worst paths of release 2.0:
+
+.. code-block:: text
+
+   setup/func/SS  +21.9 ps   u_arbiter.candidate[100] -> u_context.g_context[1].occupancy_q[1]/D
+   hold  SS, TT   +19.7, +13.2 ps  u_intake.spare_data[12] -> u_context.tail[98]/SI
+   hold  FF       +7.2 ps    u_context.spent[559] -> u_context.g_context[81].large_q[14]/SI
+   scan_en hold   +201.0 ps at SS, +116.3 ps at FF, at u_context.group_spent[103]/SE
+
+The worst setup path is the grant loop, from the arbiter's candidate
+register back to a context's occupancy register, which repair 3 reaches:
++21.9 ps against release 1.0's +26.7 ps on the same loop. Release 1.1's
++2.2 ps on ISSUED's increment chain reads +130.5 ps here (``issued_pending``
+to ``issued[31]``); the likely reason, not examined further, is that the incrementer was
+synthesized and placed with the rest of the RTL, where ECO 1 copied its
+cone into a fixed placement. The first sign-off run, on the
+layout before the second clock stage, read setup +20.6 ps and the same
+hold; the second clock stage moved setup by +1.3 ps and hold by no more
+than 0.3 ps.
+
+6 Not run or open
+=================
+
+The ECO stage's routing restart after DRT-1231 was finished by hand with
+the stage's own script after the session that ran it ended (section 3),
+and the second clock stage was added after the first sign-off run, so
+``make signoff`` has not yet run R11's flow from an empty build folder in
+one go. The hold goal of 6 ps holds with 1.2 ps to spare at FF on a scan
+hop.
+
+

@@ -124,4 +124,19 @@ R11    a96b070     global     -16.3     -235.0    -4.1    0         --      --  
 R11    a96b070     global     +40.1     0         +5.0    --        --      --         --
                    route,
                    repaired
+R11    a96b070     detailed   +23.6     0         -3.9    --        0       --         --
+                   route, 8
+                   passes,
+                   extracted
+R11    a96b070     ECO,       +24.0     0         +6.9    --        0       --         --
+                   extracted
+R11    a96b070     fix,       +20.6     0         +7.2    --        0       --         --
+                   extracted
+R11    a96b070     sign-off   +20.6     0         +7.2    --        0       85,806     28,739.4
+                   before the
+                   second
+                   clock
+                   stage
+R11    a96b070     sign-off,  +21.9     0         +7.2    --        0       85,806     28,739.4
+                   full, 2.0
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

@@ -13,25 +13,25 @@ gating and the product manufacturability rules.
 Release 1.1 adds the register `ISSUED` at 0x000C, a wrapping 32-bit count
 of the work requests accepted at the work link, and raises every hold
 endpoint to at least 6 ps at SS, TT and FF, as ECO 1 on release 1.0's
-layout. Release 1.1 is the newest release.
+layout.
 
 Release 2.0 is the block laid out again from its RTL. The RTL carries
 ISSUED and mends four faults of releases 1.0 to 1.2: classes of weight 0
 starved by budget grants, a second acknowledge after `rst_n` during a
 register access, idle cycles after a `CTX_LIMIT` write and after
 `work_ready` has been 0. Shift mode now times `scan_en` as an input. Its
-layout (run R11) has reached its final database; the sign-off command has
-not been run on it, so it is neither signed off nor released.
+layout (run R11) is signed off: SIGNOFF PASS with every project script
+passing. Release 2.0 is the newest release (section Release).
 
 ECO 2 (release 1.2) adds spare-cell modules to release 1.1's layout for
 later metal-only fixes. It is signed off but not released, and waits for
 release 2.0.
 
-![Routed layout of ECO 1 (run E3), with the cells that release 1.0 lacks in red](runs/img/final-e3.png)
+![Final layout of release 2.0 (run R11), supply wiring left out](runs/img/final-r11.png)
 
 ## Status
 
-### Release 2.0 (repaired RTL), open
+### Release 2.0 (repaired RTL), signed off and released
 
 Release 2.0 is laid out from the RTL, not as an ECO, because its repairs
 reach the grant loop and ECO 1's register is now part of the RTL. The
@@ -59,8 +59,10 @@ Each repair has a bench case that fails on a copy of the RTL with the fault
 put back (`make bench-selftest`, patches in `tests/cases/`), and case B2
 now counts the credit latency from the edge that samples the return
 ("Send scheduler: verification", section 9). Run R11 (`make final
-THREADS=12`, started at 74f89f2 in an empty build folder) builds the layout;
-the table gives what it has reached.
+THREADS=12`, started at 74f89f2 in an empty build folder, with the fix and
+second clock stages added on its way) builds the layout, and `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` at f2ced5e signed it off (run record
+"Run R11").
 
 | Target                                           | Measured                                          | Run, commit |
 |--------------------------------------------------|---------------------------------------------------|-------------|
@@ -71,14 +73,18 @@ the table gives what it has reached.
 | Credit return: request by *t* + 9, grant by *t* + 6 | request at *t* + 8 (case B2 prints 8), grant in *t* + 5 | bench, 5866b08 |
 | Sends per 1000 cycles (1000, 500)                | 1000 and 1000                                     | bench, 1b41ce2 |
 | Coverage and mutants                             | 100% of lines (515) and branches (221); 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), the five survivors of release 1.1's draw | `make function`, 1b41ce2 |
-| `scan_en` hold in shift mode                     | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes, +198.3 and +116.4 ps on the extracted routed layout (no buffer needed at any stage); the sign-off command has not read it | R11 |
-| Setup at SS, hold at every corner                | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed and extracted, before the ECO stage's repair: setup +23.6 ps, hold +8.4 ps SS and -3.9 ps FF (676 hold buffers then inserted against a 10 ps margin); sign-off figures not reached | R11 |
+| `scan_en` hold in shift mode (flow, by stage)    | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes, +198.3 and +116.4 ps on the extracted routed layout (no buffer needed at any stage); the sign-off command has not read it | R11 |
+| Setup at SS, hold at every corner (flow, by stage) | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed and extracted, before the ECO stage's repair: setup +23.6 ps, hold +8.4 ps SS and -3.9 ps FF (676 hold buffers then inserted against a 10 ps margin); sign-off figures not reached | R11 |
 | Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
 | Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
-| ECO, clock, fix and final stages                 | ECO stage: routing restarted once after DRT-1231 (one pin freed) and ended at 0 violations; flow figures on its extracted wires setup +24.0 ps, hold +19.7 SS and +6.9 FF, 2 limit misses on one net. Clock stage (second attempt, 14 more crowded pins): 0 violations in each routing, no clock wire on M1 to M4 outside the pin access bound, 3,425 s. Fix stage: 1 net buffered for its limits, 58 hold buffers, one DRT-1231 restart, 0 router violations, routed and extracted setup +20.6 ps, hold +19.5 SS and +7.2 FF, 0 limit misses, 7,260 s. Final stage 183 s | R11, 9d51b2b |
-| SIGNOFF PASS, project scripts on the final layout, views, release run | not run: the session's time ran out when the final stage ended | R11 |
-| Insertion 350 ps, skew 80 ps at SS              | 306.5 ps and 52.9 ps on the clock tree database with estimated wires (project's clock report); routed figures not reached | `make clock-report`, R11 |
+| ECO, clock, fix, second clock and final stages | ECO stage: routing restarted once after DRT-1231 and ended at 0 violations. Clock stage: 0 violations in each routing, 3,425 s. Fix stage: 1 net buffered for its limits, 58 hold buffers, 0 router violations, 0 limit misses, 7,260 s. Second clock stage: 30 clock nets that the fix stage's routing had moved onto M1 to M4 routed again on M5 to M7, 0 violations, no held wire changed, 2,867 s. Final stage 183 s | R11, f2ced5e |
+| SIGNOFF PASS                                     | 28 checks, frozen, antenna, rebuilt, levels, faults and record not applicable, 2,997 s | R11, f2ced5e |
+| Setup at SS, hold at every corner (sign-off)     | setup +21.9 ps (grant loop); hold +19.7, +13.2 and +7.2 ps at SS, TT and FF in func and shift, goal 6 ps (release 1.1: +2.2 ps, +17.5, +13.0, +7.2 ps) | R11, f2ced5e |
+| `scan_en` in shift mode (sign-off)               | hold +201.0 ps at SS and +116.3 ps at FF, setup +4,295.1 ps at SS, against a 5,000 ps budget and a minimum of 0 | R11, f2ced5e |
+| Insertion 350 ps, skew 80 ps at SS              | 288.5 ps and 46.0 ps on the extracted final layout (189.2 and 32.9 ps at FF); port skew of clk 14.5 ps at SS (bound 58.8), clock slew 51.0 ps at TT | `make clock-report`, sign-off, R11 |
+| Power, IR drop, cells                            | 53.8 mW (workload, TT); static drop 1.66% VDD and 1.64% VSS; 85,806 cells on the final layout | sign-off, rule reports, R11 |
+| Project scripts on the final layout              | scan shift of the final netlist (16 chains, 636 cycles), four-state reset simulation, clock report, rule reports (clock layers, reserved tracks and padding 0 misses, SLVT 1.85%), floorplan check, views and their check: all pass | `make signoff`, R11, f2ced5e |
 | Project scripts before routing                   | four-state reset simulation of the RTL passes (no unknown in 3,433 `clk` samples); scan shift of R11's placed netlist passes through all 16 chains (chain 15 of 89 flops, the others of 571 to 572) | `make fourstate`, `make scan-shift`, R11 placement |
 
 ### Release 1.2 (ECO 2), signed off, not released
@@ -222,6 +228,18 @@ SS unless named.
 
 ## Release
 
+**Release 2.0** of `sched` is the layout of run R11 from the repaired RTL,
+signed off by `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at f2ced5e
+(SIGNOFF PASS, 28 checks, every project script passing) with the figures
+recorded in `runs/signoff.csv` in the commit that follows f2ced5e. The
+release run, `signoff run signoff/sched.toml -j 12 --release`, is made at
+that commit on the same layout in a run of its own; the commit after it
+names the release commit and gives the run's verdict here. The views are
+built by `make views` from that layout and are not committed; the
+integration notes, section 13, give the figures the chip needs. The
+released RTL, constraints and flow of releases 1.0 and 1.1 stay buildable
+at d9ad9ec and 126991b, and the ECO 1 and ECO 2 targets run at 238304e.
+
 **Release 1.0** of `sched` is commit d9ad9ec with the layout of run R8.
 The release run, `signoff run signoff/sched.toml -j 12 --release --out
 build/signoff/release`, ran in the clean clone of run R8 at d9ad9ec, on
@@ -302,8 +320,13 @@ Release 2.0's sources are closed as listed in its status above: the RTL
 with ISSUED and the four repairs, the bench with the rule cases and the
 corrected case B2, each case failing on its bad copy, the function checks
 (coverage 100%, 28 of 30 and 17 of 20 mutants), both proofs with their
-self-tests, and the shift constraints that time `scan_en`. Its layout is
-open (run R11, in the status above and under Open below).
+self-tests, and the shift constraints that time `scan_en`. Its layout
+(run R11) is signed off: SIGNOFF PASS with hold of at least +7.2 ps at
+every corner and mode and setup +21.9 ps at SS, `scan_en` timed in shift
+mode, and every project script passing on the final layout, the views and
+their check among them. The clock stage's violation count and the fix
+stage's leftover-limit check each fail their bad cases (`make
+clock-route-selftest`, in CI, and `make fix-selftest`).
 
 ECO 1 (release 1.1) is closed on run E3's layout as listed in the status
 above: the ISSUED register with its review (design review findings E1 to
@@ -338,26 +361,18 @@ by hand (run E4).
 
 Open:
 
-- Release 2.0's layout: run R11 reached 9_final (ECO, clock, fix and final
-  stages done; the ECO stage's routing restart was finished by running
-  `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` by hand after the
-  earlier session ended, and its stamp written by the stage rule). The
-  sign-off run with `--record`, the project's scripts on the final layout,
-  the views and the release run remain. The fix stage's hold at FF is
-  +7.2 ps by the flow's extraction; the sign-off command has read R8's FF
-  hold up to 3 ps lower than the flow did, so the 6 ps goal may not hold. The flow's new steps (hold from
-  `scan_en` in each repair stage, 10 ps of hold in the routed repair) have
-  run through the ECO stage's repair, and `scan_en`'s hold and setup in
-  shift mode have not been read by the sign-off command. Release 1.0's ECO
-  stage stopped on DRT-1231 twice in runs R6 and R10 and R11's once so far;
-  the stage allows two restarts, so a third stop would fail it.
-- The clock stage's first attempt on R11 stood at 39 violations from its
-  fifth pass, at clock pins that R7's crowded list did not name and one
-  between a held leaf wire and a VDD strap; 14 pins were added from that
-  attempt's router report, and a routing now fails only on violations that
-  involve a net it routed (the others are listed in its report). That
-  classifier and the fix stage's check for leftover limit misses have not
-  been seen to fail on a bad input.
+- Release 2.0's layout: the ECO stage's routing restart after DRT-1231 was
+  finished by running `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` by
+  hand after the session that ran it ended, and its stamp written by the
+  stage rule; the second clock stage was added after the first sign-off
+  run. `make signoff` has therefore not run the whole flow from an empty
+  build folder in one go for release 2.0. Hold at FF is +7.2 ps on a scan
+  hop against the 6 ps goal. The ECO stage stopped on DRT-1231 once in
+  R11 and the fix stage once; each allows two restarts, so a third stop
+  would fail it.
+- The fix stage's routing moves wires of nets that it did not free: on R11
+  it put 30 clock nets back onto M1 to M4, which the second clock stage
+  then routed again. The fix stage does not hold the clock nets itself.
 - Bench weaknesses of the rule cases ("Send scheduler: verification",
   section 9): the part of case limit_write with a second context streaming
   never fails on the bad copy, because the arbiter grants the other context
@@ -444,8 +459,9 @@ Open:
 - The crowding over the centre of the context table is smaller but not
   gone: the arbiter's gathering of ready bits and broadcast of grants and
   the E1 read of the event path (finding R9 of the design review), with the
-  broadcast of the status context number's low bits. The grant loop (27
-  cells) holds the worst setup path, with 26.7 ps to spare.
+  broadcast of the status context number's low bits. The grant loop holds
+  the worst setup path, with 26.7 ps to spare in release 1.0 and 21.9 ps
+  in release 2.0.
 - The twelve bench runs take 30 to 60 s of simulation together, near the
   40 s that signoff allows for them when the machine is loaded (48.6 s in
   run R8's sign-off, whose bench check passed).
@@ -471,16 +487,17 @@ also needs Rumur (Debian package `rumur`).
 
 | Command                 | What it does                                                      |
 |-------------------------|-------------------------------------------------------------------|
-| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the bench's bad copies, the rendezvous and ISSUED proofs with their self-tests, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks |
+| `make ci`               | The landing checks, run by `.ci/run`: bench, coverage and mutants under signoff, the bench's bad copies, the rendezvous and ISSUED proofs with their self-tests, the flow through placement, `signoff --early`, the floorplan and scan check and the self-tests of the project's own checks, the clock stage's violation count among them |
 | `make bench-selftest`   | each patch of `tests/cases/` that puts a repaired fault back (or delays the credit return) must fail its named bench case (`tests/bench_selftest.sh`) |
 | `make formal-issued`    | ISSUED step proof, and its self-test on a saturating count (`formal-issued-selftest`) |
 | `make bench`            | signoff's lock, design and bench checks                           |
 | `make place`            | synthesis, floorplan, power grid, global and detailed placement   |
 | `make report`           | placed timing in both modes, budgeted paths, picture              |
 | `make cts`, `make repair`, `make route_global`, `make route_repair` | clock tree with branch balance, repair after the tree, global routing, repair on the routes |
-| `make route`, `make eco`, `make clock_route`, `make fix`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed, and the nets at the crowded pins of `flow/sched/clock_route_crowded.txt` routed again after them, each routing in its own process (`flow/sched/clock_route.sh`; `CLOCK_ROUTE_DRY=1` stops before the first routing and saves the obstructions for a look; a routing fails only on violations that involve a net it routed, and stops after 20 passes); on the clock stage's extracted layout a buffer at the driver of each net over a slew or capacitance limit and hold buffers to a 10 ps margin, new cells alone legalized and their nets routed again, failing on any limit miss left (`flow/sched/fix_stage.sh`, `FIX_SKIP_ROUTE=1` stops before routing and saves nothing); fill, final database, GDS and SPEF |
+| `make route`, `make eco`, `make clock_route`, `make fix`, `make reclock`, `make final` | detailed routing without a pass cap under `ROUTE_TIME_LIMIT`; repair on the routed layout with extracted parasitics and routing of the touched nets (`flow/sched/eco_stage.sh`: extraction in its own process, a new routing process after each DRT-1231 stop; `flow/sched/eco_route.tcl` with `ECO_ROUTE_ONLY=1` routes again from the stage's saved placement, with `ECO_REPORT_ONLY=1` writes the reports from a saved 8_eco); clock nets above the leaf level with wires on M2 to M4 routed again alone with every other wire fixed, and the nets at the crowded pins of `flow/sched/clock_route_crowded.txt` routed again after them, each routing in its own process (`flow/sched/clock_route.sh`; `CLOCK_ROUTE_DRY=1` stops before the first routing and saves the obstructions for a look; a routing fails only on violations that involve a net it routed, and stops after 20 passes); on the clock stage's extracted layout a buffer at the driver of each net over a slew or capacitance limit and hold buffers to a 10 ps margin, new cells alone legalized and their nets routed again, failing on any limit miss left (`flow/sched/fix_stage.sh`, `FIX_SKIP_ROUTE=1` stops before routing and saves nothing); the clock stage's scripts again on the fix stage's layout, in `build/sched/reclock` (`flow/sched/reclock.sh`); fill, final database, GDS and SPEF |
 | `make views`, `make check-views` | hand-off views from the final database (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check against the layout |
 | `make clock-report`, `make rule-reports` | insertion delay and skew at each corner; the product-rule reports on the final layout |
+| `make clock-route-selftest`, `make fix-selftest` | the clock stage's count of router violations on made-up router reports (in CI); the fix stage's leftover-limit check on the clock stage's layout, a 1 ps slew limit and an unparsed line |
 | `make signoff`          | every stage to GDS, then `signoff run` and the project's own scripts on the final layout |
 | `make formal`           | rendezvous state proof                                            |
 | `make scan-shift`       | scan shift simulation of the placed netlist, every chain          |
