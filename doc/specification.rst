@@ -481,7 +481,11 @@ stack, those neighbours (the nets with wires on M1 to M4 within 0.4 um of
 the pin) are routed again after the clock nets, and a net whose
 obstructions another net's window opened is routed again alone in a second
 round; the final layout then has no clock wire above the leaf level off M5
-to M7 outside the pin access bound (run R8).
+to M7 outside the pin access bound (run R8). The fix stage that follows it
+routes its new cells' nets with the whole layout open to the router, which
+moved 30 such clock wires back onto M1 to M4 in run R11, so the same
+routing runs a second time on the fix stage's layout before the final
+stage.
 
 8 Power grid
 ============
