@@ -243,6 +243,11 @@ layout before the second clock stage, read setup +20.6 ps and the same
 hold; the second clock stage moved setup by +1.3 ps and hold by no more
 than 0.3 ps.
 
+The release run, ``signoff run signoff/sched.toml -j 12 --release --out
+build/signoff/release2`` at commit ea518f8 (which records the figures) on
+the same final layout, gave SIGNOFF PASS with 29 checks, the record check
+among them (19 of 19 figures), in 3,461 s.
+
 6 Not run or open
 =================
 

@@ -139,4 +139,6 @@ R11    a96b070     sign-off   +20.6     0         +7.2    --        0       85,8
                    stage
 R11    a96b070     sign-off,  +21.9     0         +7.2    --        0       85,806     28,739.4
                    full, 2.0
+R11    a96b070     release    +21.9     0         +7.2    --        0       85,806     28,739.4
+                   run, 2.0
 =====  ==========  =========  ========  ========  ======  ========  ======  =========  =====================

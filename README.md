@@ -24,8 +24,9 @@ layout (run R11) is signed off: SIGNOFF PASS with every project script
 passing. Release 2.0 is the newest release (section Release).
 
 ECO 2 (release 1.2) adds spare-cell modules to release 1.1's layout for
-later metal-only fixes. It is signed off but not released, and waits for
-release 2.0.
+later metal-only fixes. It is signed off but not released; release 2.0's
+new layout has no spare modules, and placing them there would be an ECO
+on release 2.0's database.
 
 ![Final layout of release 2.0 (run R11), supply wiring left out](runs/img/final-r11.png)
 
@@ -228,13 +229,16 @@ SS unless named.
 
 ## Release
 
-**Release 2.0** of `sched` is the layout of run R11 from the repaired RTL,
-signed off by `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at f2ced5e
-(SIGNOFF PASS, 28 checks, every project script passing) with the figures
-recorded in `runs/signoff.csv` in the commit that follows f2ced5e. The
-release run, `signoff run signoff/sched.toml -j 12 --release`, is made at
-that commit on the same layout in a run of its own; the commit after it
-names the release commit and gives the run's verdict here. The views are
+**Release 2.0** of `sched` is commit ea518f8 with the layout of run R11
+from the repaired RTL. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
+f2ced5e gave SIGNOFF PASS (28 checks) with every project script passing,
+and its figures are recorded in `runs/signoff.csv` at ea518f8. The release
+run, `signoff run signoff/sched.toml -j 12 --release --out
+build/signoff/release2`, ran at ea518f8 on the same final layout, in a run
+of its own after the recording one, and gave **SIGNOFF PASS**: 29 checks,
+the record check among them (19 of 19 figures within 2% of
+`runs/signoff.csv`), with frozen, antenna, rebuilt, levels and faults not
+applicable, in 3,461 s. Later commits change only documents. The views are
 built by `make views` from that layout and are not committed; the
 integration notes, section 13, give the figures the chip needs. The
 released RTL, constraints and flow of releases 1.0 and 1.1 stay buildable
