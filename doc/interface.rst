@@ -281,12 +281,13 @@ Address       Name              Access  Reset       Fields
                                                     2 CTS_RECEIVED, 3 WAIT_DONE)
 ============  ================  ======  ==========  ==============================================
 
-Unlisted bits read 0. The 16-bit counters saturate at 0xFFFF, and a write
-of any value to a counter clears it (WC). Writes to read-only registers are
-ignored. ``CTX_STATE`` is a snapshot taken in the core cycle of the access.
-The occupancy counts every descriptor that has taken its slot (one or two
-cycles after its transfer, later while its ring or the write buffer is full)
-and has not yet left by a grant that frees it (an eager or data send).
+Unlisted bits read 0. The 16-bit counters saturate at 0xFFFF, and a write of
+any value to a counter clears it (WC). Writes to read-only registers are
+ignored. ``CTX_STATE`` is a snapshot taken two core cycles before the cycle
+that performs the access. The occupancy counts every descriptor that has
+taken its slot (one or two cycles after its transfer, later while its ring
+or the write buffer is full) and has not yet left by a grant that frees it
+(an eager or data send).
 
 ``ISSUED`` was added in release 1.1 (ECO 1). It counts a work request at
 each rising edge of ``clk`` at which ``work_valid`` and ``work_ready`` are

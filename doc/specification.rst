@@ -99,18 +99,20 @@ grants that candidate in the same cycle and starts after it, wrapping back to
 it when it is the only ready context. The other assumes no grant. The level-2
 result selects between them.
 
-In cycle G, level 2 checks each candidate against the current ready bit,
-chooses a class and grants one group of that class by round robin. A budget
-grant takes the first class with a valid candidate and budget left at or
-after the class pointer, which every grant moves to the class after its own,
-and takes one unit of that budget. When no class with a valid candidate has
-budget left, level 2 reloads every counter with its class weight and grants
-in the same cycle. A reload grant takes the first class with a valid
-candidate at or after the reload pointer, which only reload grants move, so
-budget grants between reloads do not decide which class a reload serves. A
-weight of 0 means lowest priority, and the arbiter does not idle while a
-context is ready. The grant updates credit, head, occupancy, rendezvous
-state and the ready bit of that context at the end of cycle G.
+In cycle G, level 2 checks each candidate against the context's grantable bit:
+the ready bit, held back for one cycle when the context's head slot was
+allocated in that cycle, so that a slot is granted two cycles after its push
+at the earliest. Level 2 then chooses a class and grants one group of that
+class by round robin. A budget grant takes the first class with a valid
+candidate and budget left at or after the class pointer, which every grant
+moves to the class after its own, and takes one unit of that budget. When no
+class with a valid candidate has budget left, level 2 reloads every counter
+with its class weight and grants in the same cycle. A reload grant takes the
+first class with a valid candidate at or after the reload pointer, which only
+reload grants move, so budget grants between reloads do not decide which class
+a reload serves. A weight of 0 means lowest priority, and the arbiter does not
+idle while a context is ready. The grant updates credit, head, occupancy,
+rendezvous state and the ready bit of that context at the end of cycle G.
 
 3.2 Issue path
 --------------
@@ -171,9 +173,8 @@ WAIT_DONE. DONE returns it to IDLE. The full table is in "Send scheduler:
 ports and registers", section 3.2.
 
 The four states use four of the eight codes of three state bits. These flops
-are updated by grants, so they take a load enable rather than a clock gate.
-The load enable includes a term for the unused codes, so an unused code
-returns to IDLE in the next cycle whatever grant or event arrives with it.
+are on the free clock and load their next state in every cycle; an unused
+code's next state is IDLE, whatever grant or event arrives with it.
 
 3.5 Intake path
 ---------------
@@ -360,9 +361,9 @@ and is enabled by a descriptor of the group in I1, a credit update of the
 group in E2 or a level-1 candidate of the group, which every grant of the
 group needs. The enables are formed from registers and are forced on while
 ``reset_clear_n`` is asserted, so that gated flops see clock edges during
-reset. Only the ready bits and the rendezvous state keep load enables on the
-free clock, because class enables and rendezvous events change them without
-an update of the group. The gates pass all edges while ``scan_en`` is 1.
+reset. Only the ready bits and the rendezvous state stay on the free clock
+and load in every cycle, because class enables and rendezvous events change
+them without an update of the group. The gates pass all edges while ``scan_en`` is 1.
 
 6 Floorplan
 ===========

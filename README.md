@@ -74,8 +74,8 @@ THREADS=12 SIGNOFF_FLAGS=--record` at f2ced5e signed it off (run record
 | Credit return: request by *t* + 9, grant by *t* + 6 | request at *t* + 8 (case B2 prints 8), grant in *t* + 5 | bench, 5866b08 |
 | Sends per 1000 cycles (1000, 500)                | 1000 and 1000                                     | bench, 1b41ce2 |
 | Coverage and mutants                             | 100% of lines (515) and branches (221); 28 of 30 and 17 of 20 mutants caught (bars 26 and 14), the five survivors of release 1.1's draw | `make function`, 1b41ce2 |
-| `scan_en` hold in shift mode (flow, by stage)    | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes, +198.3 and +116.4 ps on the extracted routed layout (no buffer needed at any stage); the sign-off command has not read it | R11 |
-| Setup at SS, hold at every corner (flow, by stage) | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed and extracted, before the ECO stage's repair: setup +23.6 ps, hold +8.4 ps SS and -3.9 ps FF (676 hold buffers then inserted against a 10 ps margin); sign-off figures not reached | R11 |
+| `scan_en` hold in shift mode (flow, by stage)    | +282.7 ps at SS and +184.2 ps at FF after the tree repair, +214.4 and +125.3 ps on global routes, +198.3 and +116.4 ps on the extracted routed layout (no buffer needed at any stage); sign-off figures in the row "`scan_en` in shift mode (sign-off)" | R11 |
+| Setup at SS, hold at every corner (flow, by stage) | placement -4.6 ps (TNS -39.9 ps); after the tree repair +0.3 ps setup, hold +13.2 ps SS and +5.0 ps FF; global routes -16.3 ps, repaired to +40.1 ps (margin 40), hold +13.1 SS and +5.0 FF; routed and extracted, before the ECO stage's repair: setup +23.6 ps, hold +8.4 ps SS and -3.9 ps FF (676 hold buffers then inserted against a 10 ps margin); sign-off figures in the row "Setup at SS, hold at every corner (sign-off)" | R11 |
 | Global routing without overflow                  | 0 (usage 35.9%)                                   | R11 |
 | Detailed routing without violations              | 0 after eight passes (33,825 after the first), 7,739 s at 12 threads with the machine shared | R11 |
 | Cells                                            | 82,230 synthesized (release 1.0: 82,972)          | R11 |
@@ -384,14 +384,10 @@ Open:
   case single_ack reaches the fault only with the host lowering `cfg_req`
   three cycles after `cfg_ack`; the bad copy for case B2 delays the request
   by two cycles, since a delay of one gives *t* + 9, which the rule allows.
-- Three statements of the documents found false of the RTL and left as
-  they are: the specification's section 3.1 has level 2 check a candidate
-  against the ready bit, where the arbiter checks the grantable bit;
-  "Send scheduler: ports and registers", section 5.2, takes the `CTX_STATE`
-  snapshot in the core cycle of the access, where the specification's
-  section 3.7 takes it two cycles before; the specification's section 3.4
-  gives the rendezvous flops a load enable, where they load every cycle
-  through a next-state multiplexer.
+- Two documents still give the rendezvous flops a load enable with an
+  unused-code term, where that term is part of their next-state logic and
+  the flops load in every cycle: "Send scheduler: rendezvous state
+  encoding", section 4, and finding S5 of "Send scheduler: design review".
 - The bench takes 50 s of simulation under load, above the 40 s that the
   sign-off command notes, and `make bench-selftest` about 9 minutes at two
   jobs.
